@@ -1,0 +1,179 @@
+========================
+Mersey-BVG design review
+========================
+
+The plan was read against the requirements by working concrete cases through
+it, and every case that failed led to a fix or a written reason for none. Rows
+1 to 11 come from the first reading of the plan and rows A1 to A4 from a
+second reading of the fixed plan. Tests are runs of ``tb/mersey_bvg_tb.sv``,
+selected with ``+test=NAME``, and placement, timing and sign-off results are
+kept as run records in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 31 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - 1
+     - With only a registered copy of ``vw_ready``, a one-cycle drop of ready
+       makes the output register load over the bundle on offer and lose it.
+       Waiting for the copy instead sends a bundle twice, and alternating
+       halves the rate.
+     - high
+     - ``vw_ready`` drives the output register's load and the skid select
+       directly, within its 355 ps budget, and only the stall is registered.
+     - ``backpressure``, with ``vw_ready`` random and toggling every cycle.
+       Every bundle must arrive exactly once, in order, with its first and
+       last flags.
+   * - 2
+     - A stall that begins as the next scan's matrix loads leaves the last
+       step of the previous scan to be searched against the next book, so
+       subscribers 2040 to 2047 get the wrong levels.
+     - high
+     - The matrix load joins the stalled group. The scan-start read stays
+       outstanding until the matrix loads, and neither the ingress nor the
+       credit path touches a macro with a held read.
+     - ``boundary_stall``, with ``vw_ready`` low across each of the last
+       three steps of a scan, the next scan pending, book changes flowing and
+       a mask write inside the stall.
+   * - 3
+     - A one-step anchor change marks both sides pending while the levels
+       are still being rewritten, so views price old levels at the new
+       anchor. Reading the anchor per bundle also changes it within a scan.
+     - high
+     - Anchor moves are a begin, which holds the pair from the scheduler, and
+       a commit, which releases it. Each scan latches the live anchor with
+       its matrix.
+     - ``anchor``, with rewrites during and between scans. No scan of the
+       pair may start between begin and commit, and a move during a scan of
+       the pair leaves that scan's anchor unchanged.
+   * - 4
+     - With the reset asserted through its synchronizer, ready falls two
+       edges after ``rst_n``, so records are accepted while the reset is
+       asserted.
+     - medium
+     - Resets are asserted asynchronously and released synchronously. The
+       synchronizer and ready flops are asynchronous-reset flops, kept off
+       the scan chains, and shift mode holds both resets inactive.
+     - ``core_reset`` and ``apb``, each reset alone at random phases in
+       mid-traffic, then an access in the first cycle after the reset ends.
+   * - 5
+     - With a single input register, three changes on consecutive edges, the
+       first two in one macro, lose the second one, because ready for the
+       third was set before the second could issue. The credit path has the
+       same fault.
+     - medium
+     - Two-entry input buffers on both ports, with ready registered as "at
+       most one entry full after this edge".
+     - ``bursts``, at full rate to one macro, to one word, across a scan
+       start, and credit bursts to one bank. Nothing may be lost or
+       reordered.
+   * - 6
+     - The one-stage search was estimated at about 770 ps at SS against about
+       615 ps available. Cutting it after the 64-level pick makes two stages
+       read the matrix, and a scan then takes 257 cycles.
+     - high
+     - Stage A, the only matrix reader, registers per group of eight levels,
+       and stage B picks the group. The latency becomes 11 cycles.
+     - Stage A's worst paths at SS with scan flops, clock gates, OCV and
+       uncertainty, in the first placement run record in runs/. The
+       ``workload`` run must still measure 256 cycles a scan.
+   * - 7
+     - The sign-off cell limit is twice the planned size, so it passes a
+       netlist far larger than the plan.
+     - medium
+     - None. The limit is a ceiling against a runaway netlist, set at twice
+       the estimate because synthesis settings alone move the count by up to
+       half. Every synthesis count is recorded against the plan's 83,000.
+     - Trial synthesis run record in runs/, with the count per unit and the
+       lane count chosen from it.
+   * - 8
+     - The grid was sized for the stated macro power alone, but sign-off adds
+       the Liberty's clock energy, which more than doubles it with every macro
+       clocked each cycle.
+     - medium
+     - Each macro's clock is gated on its chip enable, and the grid and feed
+       points are sized from the sign-off sum.
+     - Power and IR drop with the feed points, with the drop per rail, in
+       the run record of the first full sign-off pass in runs/.
+   * - 9
+     - Pausing a scan for one mask write makes every scan with a mask write
+       257 cycles long.
+     - medium
+     - A mask write waits in its lane's slot for the step that reads its
+       address and replaces that read, or is written at once when no scan
+       issues steps.
+     - ``workload``, which includes mask writes and must still measure 256,
+       and ``credit``, with an address just passed, one just ahead, and no
+       scan running.
+   * - 10
+     - Two rows of eight level-store macros with their pin channels take the
+       whole estimated core width, so any halo or a small change in size
+       leaves no room.
+     - high
+     - The level store became a 4 x 4 block in the south-west, and every
+       macro's extent is checked against the core. Case A4 later found the
+       block short of tracks.
+     - First placement run record in runs/, with the congestion map, a
+       picture and stage A slack.
+   * - 11
+     - The kit's 256x32 model ORs a write into the word, so an unsubscribe
+       does not stick and the clear after reset leaves unknowns. The other two
+       shapes have empty stubs.
+     - medium
+     - The project has its own models of all three, in which a write replaces
+       the word and an edge with the chip enable low leaves the read data
+       unknown.
+     - ``credit``, with an unsubscribe, and ``core_reset``, which reads every
+       store after the clear.
+   * - A1
+     - A stall taken from the registered ``vw_ready`` is already set while the
+       block is idle with ``vw_ready`` low. Nothing then reaches the output,
+       and a publisher that waits for ``vw_valid`` before raising ready hangs.
+     - high
+     - The stall is registered from a refused valid (``vw_valid`` and not
+       ``vw_ready``). The output register loads when it is empty or
+       ``vw_ready`` is high, and ``vw_valid`` never waits for ``vw_ready``.
+     - ``idle_wait``, with ``vw_ready`` raised only after ``vw_valid``, and
+       ``backpressure``.
+   * - A2
+     - A credit record that writes mask and eligibility can land in halves.
+       The mask replaces step 0's read while the eligibility write waits for
+       the busy bank, so step 0 shows the new mask with the old bitmap, and
+       that view stands until the pair's book changes again.
+     - high
+     - Both parts issue at the same edge, once the lane's mask slot is free
+       and the target bank is writable.
+     - ``credit``, with records that write both, aimed at the step being
+       read and at a busy bank.
+   * - A3
+     - Keeping a macro's clock running while its read is held gives edges
+       with the chip enable low, and each such edge leaves the read data
+       unknown, so a stall destroys the held read.
+     - high
+     - A macro's clock runs only at edges where it is accessed (the gate's
+       enable is the chip enable), and a held read is protected by not
+       accessing that macro.
+     - ``boundary_stall`` and ``backpressure``, on the project's macro
+       models.
+   * - A4
+     - The 4 x 4 level-store block must pass all its read nets eastward on
+       M6 alone, which has too few tracks over the block, and the two-row
+       layout is wider than the core.
+     - high
+     - The split, a 2 x 4 group on each side of the lanes with pins facing
+       them, so only the outer column's read nets cross each inner column.
+       Both variants are placed and judged at placement and global route.
+     - Floorplan comparison of both variants at placement and global route,
+       in the first placement run record in runs/.
+
+The arithmetic of cases 6 and A4 and of the macro power is in *Mersey-BVG
+specification*, sections Timing budgets, Floorplan and Power grid.
+
+The plan sized the skid buffer for two bundles. With the stall registered from
+a refused valid, at most one bundle moves after the refusal, so the skid holds
+one bundle.
