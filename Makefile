@@ -1,0 +1,132 @@
+# Mersey-BVG build
+
+BUILD ?= build
+
+include tools/flow.mk
+
+TOP = mersey_bvg
+RTL = $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FUNC = constraints/mersey_bvg_func.sdc
+SDC_SHIFT = constraints/mersey_bvg_shift.sdc
+
+BENCH_TOP = mersey_bvg_tb
+BENCH_FILES = model/bvg_ref_pkg.sv $(sort $(wildcard model/sram/*.sv)) \
+              $(wildcard tb/*_pkg.sv) tb/mersey_bvg_tb.sv
+
+.PHONY: all kit synth test-withdrawn sim FORCE
+.DELETE_ON_ERROR:
+
+all: synth
+
+FORCE:
+
+%/:
+	mkdir -p $@
+
+# Content stamps
+# A stamp lists the hashes of a stage's inputs and settings, and is replaced
+# only when that list changes. Stages depend on stamps, so they rebuild when
+# content changes, whatever the files' dates say.
+define content_stamp
+$(file >$@.settings,$(2))
+sha256sum $(1) $@.settings > $@.new
+if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# Kit
+KIT_INPUTS = scripts/kit_setup.tcl \
+             $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/* $(PLATFORM_DIR)/lef/* \
+                               $(PLATFORM_DIR)/gds/* $(PLATFORM_DIR)/verilog/stdcell/*))
+
+$(KIT).stamp: FORCE | $(BUILD)/
+	@$(call content_stamp,$(KIT_INPUTS),$(KIT_SETUP) $(PLATFORM_DIR))
+
+$(KIT)/done: $(KIT).stamp
+	$(KIT_SETUP) $(PLATFORM_DIR) $(KIT)
+	touch $@
+
+$(KIT_MACRO_LIST) $(KIT_CELL_MODELS): $(KIT)/done ;
+
+kit: $(KIT)/done
+
+# Synthesis
+SYNTH_DIR = $(BUILD)/synth
+SYNTH_INPUTS = $(RTL) $(SDC_FUNC) $(SYNTH_SCRIPT) /opt/signoff/sdc.tcl \
+               $(KIT_MACRO_LIST) $(KIT)/lib_SS.txt $(KIT)/lef.txt \
+               $(KIT_LIBS_SS) $(KIT_MACRO_LIBS) $(KIT_LEFS) $(KIT_MACRO_LEFS)
+
+$(SYNTH_DIR)/inputs.stamp: $(KIT)/done FORCE | $(SYNTH_DIR)/
+	@$(call content_stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(call synthesize,$(SYNTH_DIR),$(TOP),$(SDC_FUNC)))
+
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.stamp
+	$(call synthesize,$(SYNTH_DIR),$(TOP),$(SDC_FUNC),$(RTL)) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
+	cat $(SYNTH_DIR)/units.txt
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+# Withdrawn shape
+# A design that instances fakeram_256x64 must fail to link, and the real
+# design must link, against the same kit and the same synthesis script.
+WITHDRAWN = $(BUILD)/test/withdrawn_shape
+
+test-withdrawn: $(KIT)/done | $(WITHDRAWN)/
+	! grep -qx fakeram_256x64 $(KIT_MACRO_LIST)
+	! $(call link_only,$(WITHDRAWN),withdrawn_shape,tests/cases/withdrawn_shape/withdrawn_shape.sv) \
+	    > $(WITHDRAWN)/withdrawn.log 2>&1
+	grep -q fakeram_256x64 $(WITHDRAWN)/withdrawn.log
+	$(call link_only,$(WITHDRAWN),$(TOP),$(RTL)) > $(WITHDRAWN)/design.log 2>&1 \
+	    || { tail -n 20 $(WITHDRAWN)/design.log; exit 1; }
+	@echo "test-withdrawn: fakeram_256x64 is refused and $(TOP) links"
+
+# Simulation
+# Each entry of bench.plusargs in design.json is one run, with the first
+# clock's period added last, as sign-off runs the bench.
+SIM_DIR = $(BUILD)/sim
+SIM_SOURCES = $(RTL) $(BENCH_FILES)
+
+$(SIM_DIR)/inputs.stamp: $(KIT)/done FORCE | $(SIM_DIR)/
+	@$(call content_stamp,$(SIM_SOURCES) design.json $(KIT_CELL_MODELS),$(SIM_VERSION) $(TWO_STATE_VERSION) \
+	    $(call four_state_run,$(BENCH_TOP)) $(call two_state_build,$(BENCH_TOP),,$(SIM_DIR)/two_state))
+
+$(SIM_DIR)/runs.txt: $(SIM_DIR)/inputs.stamp
+	$(PYTHON) -c 'import json, shlex; \
+	    design = json.load(open("design.json")); \
+	    period = design["clocks"][0]["period_ns"]; \
+	    entries = design["bench"].get("plusargs") or [""]; \
+	    [print(" ".join(shlex.split(entry) + ["+period_ns=%g" % period])) for entry in entries]' > $@
+
+# $(call run_name,PLUSARGS): a file name for one run
+run_name = $$(printf %s "$(1)" | tr -c 'A-Za-z0-9=.,-' '_')
+
+$(SIM_DIR)/four_state.pass: $(SIM_DIR)/runs.txt
+	rm -f $@ $(SIM_DIR)/four_state.*.log
+	while IFS= read -r plusargs; do \
+	    log=$(SIM_DIR)/four_state.$(call run_name,$$plusargs).log; \
+	    $(call four_state_run,$(BENCH_TOP),$(SIM_SOURCES),$$plusargs) > $$log 2>&1 \
+	        && $(call bench_verdict,$$log) \
+	        || { echo "four-state run failed: $$plusargs (see $$log)"; exit 1; }; \
+	    echo "four-state run passed: $$plusargs"; \
+	done < $<
+	touch $@
+
+$(SIM_DIR)/two_state/bench: $(SIM_DIR)/inputs.stamp
+	$(call two_state_build,$(BENCH_TOP),$(SIM_SOURCES),$(SIM_DIR)/two_state) \
+	    > $(SIM_DIR)/two_state.build.log 2>&1 \
+	    || { tail -n 20 $(SIM_DIR)/two_state.build.log; exit 1; }
+
+$(SIM_DIR)/two_state.pass: $(SIM_DIR)/runs.txt $(SIM_DIR)/two_state/bench
+	rm -f $@ $(SIM_DIR)/two_state.*.log
+	while IFS= read -r plusargs; do \
+	    log=$(SIM_DIR)/two_state.$(call run_name,$$plusargs).log; \
+	    $(call two_state_run,$(SIM_DIR)/two_state/bench,$$plusargs) > $$log 2>&1 \
+	        && $(call bench_verdict,$$log) \
+	        || { echo "two-state run failed: $$plusargs (see $$log)"; exit 1; }; \
+	    echo "two-state run passed: $$plusargs"; \
+	done < $<
+	touch $@
+
+sim: $(SIM_DIR)/four_state.pass $(SIM_DIR)/two_state.pass
+
+# Floorplan, placement, clock tree and routing
+-include flow/pnr.mk
