@@ -111,12 +111,18 @@ module bvg_credit
   assign mask_data = head[CU_MASK_HI:CU_MASK_LO];
 
   // Counters
+  // The count takes a registered copy of the accept, because the port's
+  // budget leaves no room for a 32-bit increment behind it.
+  logic accepted;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      accepted <= 1'b0;
       credit_count <= '0;
       credit_sequence <= '0;
     end else begin
-      if (accept) begin
+      accepted <= accept;
+      if (accepted) begin
         credit_count <= credit_count + 32'd1;
       end
       if (issue) begin

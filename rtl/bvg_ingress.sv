@@ -214,12 +214,18 @@ module bvg_ingress
   assign scan_anchor = live_anchor[scan_pair];
 
   // Counters
+  // The count takes a registered copy of the accept, because the port's
+  // budget leaves no room for a 32-bit increment behind it.
+  logic accepted;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      accepted <= 1'b0;
       change_count <= '0;
       feed_sequence <= '0;
     end else begin
-      if (accept) begin
+      accepted <= accept;
+      if (accepted) begin
         change_count <= change_count + 32'd1;
       end
       if (issue) begin
