@@ -45,11 +45,24 @@ module bvg_credit
   assign head_from_port = accept && ((count == 2'd0) || ((count == 2'd1) && issue));
   assign tail_from_port = accept && (count == 2'd1) && !issue;
 
+  // The head's eligibility word resets to zero and is the clearing data,
+  // because no record enters before the clear is done. That keeps the clear
+  // off the broadcast to the sixteen eligibility macros.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head[CU_ELIG_HI:CU_ELIG_LO] <= '0;
+    end else if (head_from_tail) begin
+      head[CU_ELIG_HI:CU_ELIG_LO] <= tail[CU_ELIG_HI:CU_ELIG_LO];
+    end else if (head_from_port) begin
+      head[CU_ELIG_HI:CU_ELIG_LO] <= cu_data[CU_ELIG_HI:CU_ELIG_LO];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (head_from_tail) begin
-      head <= tail;
+      head[CU_WIDTH-1:CU_ELIG_HI+1] <= tail[CU_WIDTH-1:CU_ELIG_HI+1];
     end else if (head_from_port) begin
-      head <= cu_data;
+      head[CU_WIDTH-1:CU_ELIG_HI+1] <= cu_data[CU_WIDTH-1:CU_ELIG_HI+1];
     end
     if (tail_from_port) begin
       tail <= cu_data;
@@ -107,7 +120,7 @@ module bvg_credit
 
   // The clearing after reset writes this bus as its zero data
   assign credit_index = head_index;
-  assign elig_data = head[CU_ELIG_HI:CU_ELIG_LO] & {MAKERS{clear_done}};
+  assign elig_data = head[CU_ELIG_HI:CU_ELIG_LO];
   assign mask_data = head[CU_MASK_HI:CU_MASK_LO];
 
   // Counters

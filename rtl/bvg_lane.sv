@@ -178,9 +178,16 @@ module bvg_lane
   end
 
   // Stage A: the only reader of the matrix
+  // A group's makers come from a tree that masks each half by the hits of
+  // the half before it. Level makers are zero where a level has no hit, so
+  // the earliest hit wins without a one-hot select, and the masks, which
+  // fan out to 64 bits, are needed only late in the tree.
   logic [MAKERS-1:0] level_makers [LEVELS];
   logic [LEVELS-1:0] level_hit;
-  logic [GROUP_SIZE-1:0] group_first_hot [GROUPS];
+  logic [MAKERS-1:0] pair_makers [GROUPS][4];
+  logic [3:0]        pair_hit [GROUPS];
+  logic [MAKERS-1:0] quad_makers [GROUPS][2];
+  logic [1:0]        quad_hit [GROUPS];
   logic [2:0]        group_first [GROUPS];
   logic [MAKERS-1:0] group_makers [GROUPS];
 
@@ -193,20 +200,33 @@ module bvg_lane
 
   always_comb begin
     for (int group = 0; group < GROUPS; group++) begin
-      for (int index = 0; index < GROUP_SIZE; index++) begin
-        group_first_hot[group][index] = level_hit[GROUP_SIZE * group + index] &&
-                                        !(|(level_hit[GROUP_SIZE * group +: GROUP_SIZE] &
-                                            ((GROUP_SIZE)'(1) << index) - (GROUP_SIZE)'(1)));
+      for (int pair = 0; pair < 4; pair++) begin
+        pair_makers[group][pair] = level_makers[GROUP_SIZE * group + 2 * pair] |
+                                   (level_makers[GROUP_SIZE * group + 2 * pair + 1] &
+                                    {MAKERS{!level_hit[GROUP_SIZE * group + 2 * pair]}});
+        pair_hit[group][pair] = level_hit[GROUP_SIZE * group + 2 * pair] |
+                                level_hit[GROUP_SIZE * group + 2 * pair + 1];
       end
-      group_first[group] = '0;
-      group_makers[group] = '0;
-      for (int index = 0; index < GROUP_SIZE; index++) begin
-        if (group_first_hot[group][index]) begin
-          group_first[group] = group_first[group] | 3'(index);
+      for (int quad = 0; quad < 2; quad++) begin
+        quad_makers[group][quad] = pair_makers[group][2 * quad] |
+                                   (pair_makers[group][2 * quad + 1] &
+                                    {MAKERS{!pair_hit[group][2 * quad]}});
+        quad_hit[group][quad] = pair_hit[group][2 * quad] | pair_hit[group][2 * quad + 1];
+      end
+      group_makers[group] = quad_makers[group][0] |
+                            (quad_makers[group][1] & {MAKERS{!quad_hit[group][0]}});
+    end
+  end
+
+  always_comb begin
+    for (int group = 0; group < GROUPS; group++) begin
+      group_first[group][2] = !quad_hit[group][0];
+      group_first[group][1] = quad_hit[group][0] ? !pair_hit[group][0] : !pair_hit[group][2];
+      group_first[group][0] = 1'b0;
+      for (int pair = 0; pair < 4; pair++) begin
+        if (group_first[group][2:1] == 2'(pair)) begin
+          group_first[group][0] = !level_hit[GROUP_SIZE * group + 2 * pair];
         end
-        group_makers[group] = group_makers[group] |
-                              ({MAKERS{group_first_hot[group][index]}} &
-                               level_makers[GROUP_SIZE * group + index]);
       end
     end
   end
