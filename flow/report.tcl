@@ -1,0 +1,75 @@
+# Stage report: slack at SS, stage A, area and utilization
+
+proc report_stage {stage} {
+  global pnr_dir block dbu
+  set file $pnr_dir/$stage.rpt
+  set wns [sta::worst_slack -max]
+  set tns [sta::total_negative_slack -max]
+
+  # Utilization as sign-off counts it: cells, taps and macros over the core
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set cell_area 0.0
+  set macro_area 0.0
+  set cells 0
+  set flops 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+      continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    if {[$master getType] in {CORE_WELLTAP ENDCAP_PRE ENDCAP}} continue
+    incr cells
+    set name [$master getName]
+    if {[string match *_SL $name]} { incr slvt }
+    if {[regexp {^(SDF|DFF|ICG)} $name]} { incr flops }
+  }
+
+  set out [open $file w]
+  puts $out "$stage"
+  puts $out [format "worst setup slack  %8.1f ps" $wns]
+  puts $out [format "total negative     %8.1f ps" $tns]
+  puts $out [format "cells              %8d (%d flops and gates, %.1f%% SLVT)" $cells $flops [expr {100.0 * $slvt / $cells}]]
+  puts $out [format "cell area          %8.0f um2 with taps" $cell_area]
+  puts $out [format "macro area         %8.0f um2" $macro_area]
+  puts $out [format "core area          %8.0f um2" $core_area]
+  puts $out [format "utilization        %8.1f %%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  close $out
+
+  # Worst paths
+  report_checks -path_delay max -group_path_count 5 -format end >> $file
+  report_checks -path_delay max -path_group clk -fields {fanout capacitance} -digits 1 >> $file
+
+  # Stage A reads the working matrix, so every path from a matrix register
+  # to a lane ends in stage A.
+  set matrix [get_cells -hierarchical -filter "is_sequential == true" *matrix*]
+  if {[llength $matrix] == 0} {
+    puts "report: no matrix registers found"
+    return
+  }
+  set out [open $file a]
+  puts $out "Stage A by lane, from [llength $matrix] matrix registers"
+  foreach cell [get_cells -hierarchical -filter "is_sequential == true" g_lane*stage_a*] {
+    if {[regexp {g_lane\[(\d+)\]} [get_full_name $cell] -> lane]} {
+      lappend stage_a($lane) [get_pins -of_objects $cell -filter "direction == input"]
+    }
+  }
+  puts $out "lane  registers  from matrix  from anywhere (ps)"
+  foreach lane [lsort -integer [array names stage_a]] {
+    set pins [concat {*}$stage_a($lane)]
+    set from_matrix [lindex [find_timing_paths -from $matrix -to $pins -path_delay max -sort_by_slack] 0]
+    set from_any [lindex [find_timing_paths -to $pins -path_delay max -sort_by_slack] 0]
+    puts $out [format "%4d  %9d  %11.1f  %13.1f" $lane [llength $stage_a($lane)] \
+      [sta::time_sta_ui [$from_matrix slack]] [sta::time_sta_ui [$from_any slack]]]
+  }
+  puts $out ""
+  close $out
+  report_checks -path_delay max -from $matrix -path_group clk -group_path_count 8 -endpoint_path_count 1 \
+    -format end >> $file
+  report_checks -path_delay max -from $matrix -path_group clk -fields {fanout capacitance} -digits 1 >> $file
+  puts [exec head -8 $file]
+}
