@@ -130,3 +130,8 @@ sim: $(SIM_DIR)/four_state.pass $(SIM_DIR)/two_state.pass
 
 # Floorplan, placement, clock tree and routing
 -include flow/pnr.mk
+
+# Landing checks, as continuous integration runs them
+.PHONY: ci
+ci:
+	scripts/ci.sh
