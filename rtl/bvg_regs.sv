@@ -232,13 +232,11 @@ module bvg_regs
     endcase
   end
 
-  // The holding register changes only while the acknowledge is low
+  // The holding register changes only while the acknowledge is low. The
+  // acknowledge follows the request through a core reset, so a read in
+  // flight keeps its sampled value and is never torn.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      acknowledge <= 1'b0;
-    end else begin
-      acknowledge <= request_sync;
-    end
+    acknowledge <= request_sync;
   end
 
   always_ff @(posedge clk) begin
