@@ -2,12 +2,12 @@
 Mersey-BVG design review
 ========================
 
-The plan was read against the requirements by working concrete cases through
-it, and every case that failed led to a fix or a written reason for none. Rows
-1 to 11 come from the first reading of the plan and rows A1 to A4 from a
-second reading of the fixed plan. Tests are runs of ``tb/mersey_bvg_tb.sv``,
-selected with ``+test=NAME``, and placement, timing and sign-off results are
-kept as run records in runs/.
+The specification was read against the requirements by working concrete
+cases through it, and every case that failed led to a fix or a written reason
+for none. Rows 1 to 11 come from the first reading and rows A1 to A4 from a
+second reading of the fixed specification. Tests are runs of the top-level
+testbench, selected with ``+test=NAME``, and placement, timing and sign-off
+results are kept as run records in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +24,7 @@ kept as run records in runs/.
        Waiting for the copy instead sends a bundle twice, and alternating
        halves the rate.
      - high
-     - ``vw_ready`` drives the output register's load and the skid select
+     - ``vw_ready`` drives the load enables of the output and skid registers
        directly, within its 355 ps budget, and only the stall is registered.
      - ``backpressure``, with ``vw_ready`` random and toggling every cycle.
        Every bundle must arrive exactly once, in order, with its first and
@@ -80,17 +80,19 @@ kept as run records in runs/.
      - Stage A, the only matrix reader, registers per group of eight levels,
        and stage B picks the group. The latency becomes 11 cycles.
      - Stage A's worst paths at SS with scan flops, clock gates, OCV and
-       uncertainty, in the first placement run record in runs/. The
-       ``workload`` run must still measure 256 cycles a scan.
+       uncertainty, in the run record *First placement: level-store block
+       against the split*. The ``workload`` run must still measure 256 cycles
+       a scan, and ``latency`` 11 cycles.
    * - 7
-     - The sign-off cell limit is twice the planned size, so it passes a
-       netlist far larger than the plan.
+     - The sign-off cell limit is twice the estimated size, so it passes a
+       netlist far larger than the estimate.
      - medium
      - None. The limit is a ceiling against a runaway netlist, set at twice
        the estimate because synthesis settings alone move the count by up to
-       half. Every synthesis count is recorded against the plan's 83,000.
-     - Trial synthesis run record in runs/, with the count per unit and the
-       lane count chosen from it.
+       half. Every synthesis count is recorded against the estimate of
+       83,000.
+     - Run record *First synthesis and the lane count*, with the count per
+       unit (86,944 cells) and the lane count chosen from it.
    * - 8
      - The grid was sized for the stated macro power alone, but sign-off adds
        the Liberty's clock energy, which more than doubles it with every macro
@@ -117,9 +119,9 @@ kept as run records in runs/.
      - high
      - The level store became a 4 x 4 block in the south-west, and every
        macro's extent is checked against the core. Case A4 later found the
-       block short of tracks.
-     - First placement run record in runs/, with the congestion map, a
-       picture and stage A slack.
+       block short of tracks, and the split replaced it.
+     - Run record *First placement: level-store block against the split*,
+       with the congestion map, a picture and stage A slack.
    * - 11
      - The kit's 256x32 model ORs a write into the word, so an unsubscribe
        does not stick and the clear after reset leaves unknowns. The other two
@@ -167,13 +169,13 @@ kept as run records in runs/.
      - high
      - The split, a 2 x 4 group on each side of the lanes with pins facing
        them, so only the outer column's read nets cross each inner column.
-       Both variants are placed and judged at placement and global route.
-     - Floorplan comparison of both variants at placement and global route,
-       in the first placement run record in runs/.
+       At global route the split had 1,150 tracks of overflow against the
+       block's 197,186, and better stage A slack, so it is the floorplan.
+     - Run record *First placement: level-store block against the split*,
+       which compares both at placement and global route.
 
 The arithmetic of cases 6 and A4 and of the macro power is in *Mersey-BVG
 specification*, sections Timing budgets, Floorplan and Power grid.
 
-The plan sized the skid buffer for two bundles. With the stall registered from
-a refused valid, at most one bundle moves after the refusal, so the skid holds
-one bundle.
+The skid register holds one bundle, not two. With the stall registered from a
+refused valid, at most one bundle moves after the refusal.

@@ -3,18 +3,21 @@ Mersey-BVG integration notes
 ============================
 
 Mersey-BVG is handed over as a flat hard block, ``mersey_bvg``, of about
-83,000 cells and 40 SRAM macros on ASAP7. The market-data ASIC carries four of
-them, one per shard of 32 pairs, each between the feed normalizer and credit
-engine on its west side and the publisher on its east side. Its function,
-floorplan and budgets are in *Mersey-BVG specification*, and its ports and
-registers in *Mersey-BVG interface*. Sizes quoted from the specification are
-estimates until the run records in runs/ replace them.
+87,000 cells and 40 SRAM macros on ASAP7, with a die of 320.60 x 257.31 um.
+The market-data ASIC carries four of them, one per shard of 32 pairs, each
+between the feed normalizer and credit engine on its west side and the
+publisher on its east side. Its function, floorplan and budgets are in
+*Mersey-BVG specification*, and its ports and registers in *Mersey-BVG
+interface*. Sizes quoted from the specification are estimates until the run
+records in runs/ replace them.
 
 What is handed over
 ===================
 
-The Makefile builds every item below from a clean checkout and the installed
-tools.
+The Makefile is to build every item below from a clean checkout and the
+installed tools. So far the layout flow runs through global routing, and only
+the constraints and the kit set-up script exist. The routed views are not
+built yet.
 
 .. list-table::
    :header-rows: 1
@@ -62,9 +65,12 @@ them at the block's pins. Every port is timed against a ``BUFx2_ASAP7_75t_R``
 driver and a 10 fF load. Note that ``vw_ready`` is used before any register,
 so its budget is a hard limit on the publisher, and that the publisher may
 wait for ``vw_valid`` before raising ``vw_ready``. Book changes and credit
-updates use the west edge above the level store, views the east edge, and APB
-and scan the south edge. The chip routes no signals over the block, because M8
-and M9 carry its power mesh.
+updates use the north end of the west edge and views the north end of the
+east edge, above the level store on both sides, and APB and scan use the
+middle of the south edge. ``clk`` and ``rst_n`` are at the middle of the
+north edge. The exact stretches are in *Mersey-BVG specification*, section
+Pins. The chip routes no signals over the block, because M8 and M9 carry its
+power mesh.
 
 Resets
 ======
@@ -84,20 +90,22 @@ Scan
 
 The block has 17 chains, one clock domain to a chain.
 
-===============  ===========  ==========================
+===============  ===========  ===================================
 Chain            Clock        Length
-===============  ===========  ==========================
-0 to 15          ``clk``      to be measured, balanced
-16               ``pclk``     to be measured
-===============  ===========  ==========================
+===============  ===========  ===================================
+0 to 15          ``clk``      about 1,006 flops each, within one
+16               ``pclk``     54 flops
+===============  ===========  ===================================
 
-``scan_en`` selects the scan input of every scan flop and enables every clock
-gate. The test program must hold ``rst_n`` and ``presetn`` high during shift.
-The asynchronous-reset flops (the reset synchronizers, ``bk_ready``,
-``cu_ready``, ``vw_valid`` and ``apb_ready``) and the synchronizer flops are
-not on any chain. The SRAMs are not tested by scan, and shift destroys their
-contents, so a core reset must follow a test to run the clear. The measured
-chain lengths are recorded in runs/ and handed over with the netlist.
+Every stage of a chain inverts, because the scan flop has only a QN output,
+and the test program must allow for it. ``scan_en`` selects the scan input of
+every scan flop and enables every clock gate. The test program must hold
+``rst_n`` and ``presetn`` high during shift. The asynchronous-reset flops (the
+reset synchronizers, ``bk_ready``, ``cu_ready``, ``vw_valid`` and
+``apb_ready``) and the synchronizer flops are not on any chain. The SRAMs are
+not tested by scan, and shift destroys their contents, so a core reset must
+follow a test to run the clear. The chain lengths and the order of the flops
+in each chain are taken from the stitched netlist and handed over with it.
 
 Power
 =====

@@ -14,9 +14,9 @@ Ports
 Every output is driven by a register (``scan_out`` by the last flop of its
 chain after stitching, and tied to 0 in RTL). Every input goes straight into a
 register's D logic, through at most a load enable or a 2:1 mux, except
-``vw_ready``, which drives the output register's load and the skid select
+``vw_ready``, which drives the load enables of the output and skid registers
 directly. Budgets are defined in *Mersey-BVG specification*, section Port
-budgets.
+budgets, and pin places in its section Pins.
 
 .. list-table::
    :header-rows: 1
@@ -39,43 +39,43 @@ budgets.
      - 1
      - asynchronous
      -
-     - north
+     - north, beside ``clk``
    * - ``bk_valid``, ``bk_data``
      - in
      - 1, 64
      - ``clk``
      - 285 ps
-     - west
+     - west, north end
    * - ``bk_ready``
      - out
      - 1
      - ``clk``
      - 320 ps
-     - west
+     - west, north end
    * - ``cu_valid``, ``cu_data``
      - in
      - 1, 128
      - ``clk``
      - 355 ps
-     - west
+     - west, north end
    * - ``cu_ready``
      - out
      - 1
      - ``clk``
      - 320 ps
-     - west
+     - west, north end
    * - ``vw_valid``, ``vw_data``
      - out
      - 1, 424
      - ``clk``
      - 320 ps
-     - east
+     - east, north end
    * - ``vw_ready``
      - in
      - 1
      - ``clk``
      - 355 ps
-     - east
+     - east, north end
    * - ``pclk``
      - in
      - 1
@@ -221,6 +221,8 @@ before it issues one cycle later, so a burst to one macro runs at one change
 every two cycles. Credit records wait in order for their lane's mask slot and
 for a free eligibility bank (see Requests that meet). Both ready outputs are
 low while the core is in reset and during the clear after it.
+``CHANGE_COUNT`` and ``CREDIT_COUNT`` include a record from the edge after
+the one at which it transfers.
 
 Views
 -----
@@ -264,8 +266,9 @@ The APB slave follows APB3 with ``apb_ready`` and ``apb_slverr``. An access
 has a setup cycle (``apb_sel`` high, ``apb_enable`` low) and then access
 cycles (``apb_enable`` high) until ``apb_ready`` is high, with address,
 direction and write data held steady. Addresses are byte addresses of 32-bit
-words, and ``apb_addr[1:0]`` is ignored. ``apb_rdata`` and ``apb_slverr`` are
-meaningful only in the cycle in which ``apb_ready`` is high.
+words. ``apb_addr[1:0]`` and ``apb_wdata[31:1]`` are not read. ``apb_rdata``
+and ``apb_slverr`` are meaningful only in the cycle in which ``apb_ready`` is
+high.
 
 =======  =============  ======  ======  ============  ============================================
 Offset   Name           Access  Domain  Reset         Fields
@@ -283,10 +286,12 @@ Offset   Name           Access  Domain  Reset         Fields
 =======  =============  ======  ======  ============  ============================================
 
 Unlisted bits read as zero, and writes to them are ignored. ``scan_active`` is
-high from a scan's start until its step 255 has issued, and ``scan_paused`` is
-the ``scan_pause`` bit as the core sees it after its synchronizer. A core
-register is sampled whole into a holding register, and a read of a counter is
-not torn.
+the scheduler's running flag. It rises at a scan's start edge and falls at the
+edge that issues the scan's step 255. It is therefore low until the next scan
+starts (one cycle between back-to-back scans), and it does not cover the
+views still in the pipeline. ``scan_paused`` is the ``scan_pause`` bit as the
+core sees it after its synchronizer. A core register is sampled whole into a
+holding register, and a read of a counter is not torn.
 
 Responses
 ---------
@@ -297,7 +302,7 @@ Access                                                  Wait states  ``apb_slver
 read of ID, read or write of CTRL                       1            0               register on a read, else 0
 write to an RO register, or any unmapped address        1            1               0
 core register while the core is in reset                1            1               0
-read of a core register                                 5 to 7       0               register
+read of a core register                                 5            0               register
 ======================================================  ===========  ==============  =========================
 
 An error response has no other effect. The inputs are registered on ``pclk``
@@ -306,12 +311,13 @@ four-phase handshake. The ``pclk`` side raises a request with the register
 index held steady one edge after it has decoded the access, the core samples
 the register into the holding register and raises an acknowledge, and the
 ``pclk`` side takes the data, completes the access and drops the request. It
-waits for the acknowledge to fall before its next request. The acknowledge
-crosses into ``pclk`` through a two-flop synchronizer, so a read normally
-takes five wait states, six when the acknowledge just misses a ``pclk`` edge,
-and one more when the previous handshake has not yet returned to idle. A write
-to CTRL has taken effect when the access completes, and the core sees it
-within three ``clk`` edges.
+waits for the acknowledge to fall before its next request. The request and
+the acknowledge each cross through a two-flop synchronizer. The acknowledge
+returns within about three ``clk`` cycles of the request, well inside a
+``pclk`` cycle, so a read takes five wait states, and a handshake is back to
+idle before the next access can raise its request. A write to CTRL changes
+the bit at the edge that raises ``apb_ready``, and the core sees it two or
+three ``clk`` edges later, before the access completes.
 
 Resets
 ======
@@ -338,20 +344,24 @@ APB accesses to ID and CTRL go on as usual, and CTRL keeps its value. The
 access while it sees the reset gets an error response, and so does an access
 already waiting for the handshake when the core enters reset. A reset pulse
 too short for the ``pclk`` side to see leaves such an access to complete
-normally with the register's value after the reset. An access whose setup
+normally, with the value that the core sampled for it, taken either before
+or after the reset and never a mix of the two. The core's acknowledge
+follows the request through its reset for this reason. An access whose setup
 cycle is sampled at the fourth ``pclk`` edge after ``rst_n`` rises, or later,
 gets a normal response (``STATUS.clear_done`` is 0 until the clear ends).
 
 APB reset alone
 ---------------
 
-When ``presetn`` falls, ``apb_ready`` falls at once and an access in progress
-is abandoned. The master must start it again after the reset. CTRL returns to
-0, which lets scans start again. The core keeps running, and its ports, stores
-and counters are untouched. The APB reset ends at the second ``pclk`` edge at
-which ``presetn`` is high, and an access whose setup cycle is sampled at the
-next edge or later completes normally. Before its first core request the
-``pclk`` side waits for the acknowledge to be low.
+When ``presetn`` falls, ``apb_ready`` falls at once and the block drops the
+access in progress. CTRL returns to 0, which lets scans start again. The core
+keeps running, and its ports, stores and counters are untouched. The APB
+reset ends at the second ``pclk`` edge at which ``presetn`` is high, and an
+access whose setup cycle is sampled at the next edge or later completes
+normally. A master that still holds an access in its access phase when the
+reset ends gets a response to it, as to an access that has just started. A
+master that gave the access up starts it again with a setup cycle. Before its
+first core request the ``pclk`` side waits for the acknowledge to be low.
 
 Requests that meet
 ==================
@@ -420,11 +430,13 @@ Requests that meet
      - ID and CTRL respond normally. A core register gets an error response
        with ``apb_rdata`` 0 (see Core reset alone).
    * - A core reset during an APB access to a core register
-     - An error response, or a normal one with the value after the reset if
-       the reset was too short for the ``pclk`` side to see.
+     - An error response, or, if the reset was too short for the ``pclk``
+       side to see, a normal one with a value sampled before or after the
+       reset, never torn.
    * - An APB reset during a core register access
-     - The access is abandoned and the core drops its acknowledge. The core's
-       state is untouched.
+     - The block drops the access and the core drops its acknowledge. The
+       core's state is untouched. If the master still holds the access when
+       the reset ends, it is answered as a new access.
    * - Two core register reads back to back
-     - The second may take one more wait state while the first handshake
-       returns to idle. Both return correct values.
+     - Both take five wait states and return correct values, because the
+       first handshake is back to idle before the second request.

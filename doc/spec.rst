@@ -39,23 +39,26 @@ Units and data flow
      - Contents
    * - Book-change ingress
      - ``bvg_ingress``
-     - two-entry input buffer, op decode, read-modify-write control, live and
-       shadow anchors (32 x 32 bits each), feed sequence capture
+     - two-entry input buffer (head and tail registers), op decode,
+       read-modify-write control, live and shadow anchors (32 x 32 bits each),
+       feed sequence capture
    * - Level store
      - ``bvg_level_store``
      - 16 ``fakeram7_64x256``, the write-back logic at each macro, the
        4,096-bit working matrix
    * - Scan scheduler
      - ``bvg_scheduler``
-     - 64 pending bits, 32 hold bits, round-robin pick, step counter, store
-       clear after reset
+     - 64 pending bits, 32 hold bits, round-robin pick, step counter, the
+       step number and scan slot of every step in flight, store clear after
+       reset
    * - Search lane (8)
      - ``bvg_lane``
      - one ``fakeram7_256x32``, two ``fakeram7_128x64``, the mask write slot,
        the search pipeline
    * - Output merge
      - ``bvg_merge``
-     - bundle register, output register, one skid register
+     - pair, side and anchor of the two scans in flight, bundle register,
+       output register, one skid register
    * - Credit path
      - ``bvg_credit``
      - two-entry input buffer, write scheduling into the lanes' macros
@@ -83,10 +86,11 @@ For example, subscriber 1234 is 8 x 154 + 2. It lives in lane 2 at local index
 154. Its eligibility word is at address 77 of bank 0 and its mask at address
 154, and its view is in lane 2's slot of the bundle of step 154.
 
-``LANES`` is the sizing parameter. Trial synthesis may take it to 4, where
-each lane owns two subscription and four eligibility macros. A scan would then
-take 512 cycles, which misses the specification's scan time of 256 cycles, so
-we hold it at 8.
+``LANES`` is the sizing parameter. At four lanes each lane would own two
+subscription and four eligibility macros, and a scan would take 512 cycles
+against the required 256. The first synthesis gave 86,944 cells, within 5% of
+the 83,000 estimated, so we keep eight lanes (run record *First synthesis and
+the lane count*).
 
 Memories
 ========
@@ -113,9 +117,9 @@ Memories
      - bank k[0], address k[7:1]
      - bit m is maker m
 
-Subscriber s belongs to lane s[2:0] at local index k = s[10:3]. The
-eligibility store was planned on one 256x64 macro per lane, but the current
-memory release withdraws that shape (``fakeram_256x64``). We bank it on two
+Subscriber s belongs to lane s[2:0] at local index k = s[10:3]. One 256x64
+macro per lane would hold the eligibility store, but the current memory
+release withdraws that shape (``fakeram_256x64``). We bank it on two
 128x64 macros per lane, interleaved on k[0], so consecutive steps read
 alternate banks and the other bank is free for a credit write. The bank select
 is a 2:1 mux after the macro outputs in the same cycle as the read, which
@@ -148,9 +152,10 @@ Ingress
 =======
 
 A record is accepted at an edge where ``bk_valid`` and ``bk_ready`` are both
-high, and enters the two-entry buffer. ``bk_ready`` is registered and is high
-after an edge only when at most one entry is full after it and the clear after
-reset has finished. Records issue from the head in order.
+high, and enters the two-entry buffer, which is a head register and a tail
+register. ``bk_ready`` is registered and is high after an edge only when at
+most one entry is full after it and the clear after reset has finished.
+Records issue from the head in order.
 
 Ops 0 to 2 touch macro m = level[5:2]. The head issues at edge e unless macro
 m is written back at e (a read to m issued at e-1) or the scan block is
@@ -178,8 +183,10 @@ pair at its scan-start edge, which gives every bundle of a scan the same
 anchor. A held pair starts no scan, and no view shows a new anchor on old
 levels or the reverse.
 
-The ingress sets ``FEED_SEQ`` from every record at issue and counts every
-accepted record in ``CHANGE_COUNT``.
+The ingress sets ``FEED_SEQ`` from every record at issue. ``CHANGE_COUNT``
+counts accepted records from a registered copy of the accept, because a 32-bit
+increment does not fit behind the port's input budget. A record therefore
+shows in the count one edge after it is accepted.
 
 Scheduler
 =========
@@ -191,14 +198,25 @@ picks the first eligible index after the last one granted, in the order pair x
 finished, the synchronized ``scan_pause`` is low, some index is eligible, and
 either no scan is issuing steps or the step issued at e is 255. The grant
 register takes {pair, side} and the pending bit clears at e, unless a
-write-back sets it at the same edge, which wins.
+write-back sets it at the same edge, which wins. Whether any index is eligible
+is kept in a register, loaded from the next state of the pending and hold
+bits, so the grant and the scan block that stops the ingress do not wait for
+a 64-input OR on their way to the macros.
 
 At the next advancing edge after the grant (the scan-start edge R) all 16
-level-store macros read {pair, side}, the live anchor is latched as the scan
-anchor, and step 0 issues. Steps 1 to 255 issue at the following advancing
-edges, and the matrix loads at the first advancing edge after R. An advancing
-edge is one at which the moving group is not stalled (see Back-pressure).
-``SCAN_COUNT`` counts scan-start edges.
+level-store macros read {pair, side}, the live anchor of the pair is latched
+in the merge as the scan anchor, and step 0 issues. Steps 1 to 255 issue at
+the following advancing edges, and the matrix loads at the first advancing
+edge after R. An advancing edge is one at which the moving group is not
+stalled (see Output merge and back-pressure). ``SCAN_COUNT`` counts
+scan-start edges.
+
+Each issued step carries its step number and a one-bit scan slot through
+registers in the scheduler that run beside the lane stages and stall with
+them. The slot flips at every scan start, and the merge keeps the pair, side
+and anchor of each slot. The last steps of one scan and the first of the next
+can then be in the pipeline together, each finding its own pair, side and
+anchor in the merge.
 
 Search lanes
 ============
@@ -222,23 +240,50 @@ advancing edges.
      - Register loaded
    * - e
      - subscription read at address k (or the slot's mask write in its place,
-       see Credit path), eligibility read of bank k[0] at address k[7:1]
+       see Credit path), eligibility read of bank k[0] at address k[7:1]. The
+       lane registers the pair, the bank select and, when the slot replaces
+       the read, the slot's bit for the pair.
    * - e+1
-     - lane input register: the subscription bit of the pair, the eligibility
-       word after the bank mux, and the step information (pair, side, anchor,
-       k, first and last)
+     - lane input register: the subscription bit of the pair and the
+       eligibility word after the bank mux
    * - e+2
      - stage A, the only reader of the matrix: for every level, whether it is
        eligible (64 bits), and for each of the eight groups of eight levels,
        whether any is eligible, the first eligible level (3 bits) and that
        level's 64 eligible-maker bits, 608 flops in all
    * - e+3
-     - stage B: the first group with an eligible level, giving the best level
-       and its 64 eligible-maker bits
+     - stage B: whether any level is eligible, the best level (6 bits),
+       sixteen counts of the best level's eligible makers over four maker
+       bits each (3 bits each), and for each group a count of the eligible
+       levels in it and in the group before it (5 bits) and the positions of
+       its first four eligible levels (3 bits each)
    * - e+4
-     - rank: the next three eligible levels, the more flag and the maker count
+     - rank: the other two steps of the count over the groups, which give
+       level fields 1 to 3 and the more flag, and the maker count as the sum
+       of the sixteen partial counts
    * - e+5
      - lane view in the merge's bundle register
+
+Stage A picks each group's makers without a one-hot select. A level's makers
+are zero where the level has no hit, so a tree ORs them in pairs, then in
+fours, then across the group, and masks the upper half at each node with the
+hits of the lower half. The earliest hit wins, and the masks, which fan out to
+64 bits, are needed only late in the tree.
+
+Stage B and the rank stage count eligible levels as thermometer codes that
+saturate at five, so adding two counts is a small AND-OR network. Stage B adds
+each group's count to the previous group's, and the rank stage completes the
+running count over the eight groups in two more such steps. Eligible level i
+(counting from 0) is then the j-th eligible level of group g when exactly
+i - j eligible levels lie in the groups before g and the groups up to g hold
+more than i. The more flag is set when the count over all groups reaches five.
+For example, with eligible levels 2, 7, 9 and 40, level field 2 (i = 2) is the
+first eligible level of group 1 (j = 0), because two eligible levels lie in
+group 0 and groups 0 and 1 hold three, so the field is {1, 9}.
+
+The merge builds the first and last flags and each view's subscriber number
+from the step number, and sets the 36 bits below the subscriber number to zero
+in the view of a subscriber that does not take the pair.
 
 A single stage that chose among all 64 levels was estimated at about 770 ps at
 SS, so we cut inside the select (see Stage A budget). Because stage A alone
@@ -289,7 +334,8 @@ stalled. Around a boundary, with edge e issuing step 255 of scan A:
 Edge    Step
 ======  ==============================================================
 e       A's step 255 issued, grant for scan B registered
-e+1     B's scan-start read, B's anchor latched, B's step 0 issued
+e+1     B's scan-start read, B's pair, side and anchor stored in the
+        merge, B's step 0 issued
 e+2     B's matrix loaded, A's step 255 registered by stage A from
         A's matrix
 e+3     B's step 0 registered by stage A from B's matrix
@@ -302,20 +348,21 @@ Output merge and back-pressure
 ==============================
 
 The merge has the bundle register, the output register (``vw_valid``,
-``vw_data``) and one skid register. ``vw_ready`` drives the output register's
-load and the skid select directly, because a valid/ready sender must act on
-ready in the same cycle. The output register loads whenever it is empty or
-``vw_ready`` is high, from the skid register if that is full and otherwise
-from the bundle register. A bundle that leaves the bundle register while the
-output register can take nothing goes into the skid register.
+``vw_data``) and one skid register, each behind its own clock gate.
+``vw_ready`` drives the enables of the output and skid registers directly,
+because a valid/ready sender must act on ready in the same cycle. The output
+register loads whenever it is empty or ``vw_ready`` is high, from the skid
+register if that is full and otherwise from the bundle register. A bundle
+that leaves the bundle register while the output register can take nothing
+goes into the skid register.
 
-The stall is registered from a refused valid, ``stall_q <= vw_valid &
-~vw_ready``, and resets to 0. While ``stall_q`` is high the whole moving group
+The stall is registered from a refused valid, ``stall <= vw_valid &
+~vw_ready``, and resets to 0. While ``stall`` is high the whole moving group
 holds at the next edge: the step counter and step issue, the scan-start read
 and the matrix load, every lane register, stage A, B, rank, the bundle
-register and the step information. Their clock gates take ``~stall_q`` in
-their enables. The stall takes effect one edge after the refusal, so at most
-one bundle moves after it, and one skid entry suffices. Because the stall
+register and the step numbers and slots. Their clock gates and load enables
+take ``~stall``. The stall takes effect one edge after the refusal, so at
+most one bundle moves after it, and one skid entry suffices. Because the stall
 starts only from a refused valid, ``vw_valid`` never waits for ``vw_ready``.
 
 A step read issued at edge e is held from e+1 until the first advancing edge
@@ -327,9 +374,10 @@ the subscription macro of a lane with a held read.
 Credit path
 ===========
 
-A credit record is accepted as on the ingress, into a two-entry buffer, and
-``cu_ready`` follows the same rule as ``bk_ready``. ``CREDIT_COUNT`` counts
-accepted records. The head record issues at edge e as follows.
+A credit record is accepted as on the ingress, into a two-entry buffer of a
+head and a tail register, and ``cu_ready`` follows the same rule as
+``bk_ready``. ``CREDIT_COUNT`` counts accepted records one edge after the
+accept, like ``CHANGE_COUNT``. The head record issues at edge e as follows.
 
 * A record with both write bits clear issues at once and only sets
   ``CREDIT_SEQ``.
@@ -367,12 +415,16 @@ Count the first ``clk`` edge at which ``rst_n`` is high as edge 1. The
 synchronized reset releases at edge 2, and the scheduler then writes zero to
 every word at edges 3 to 258: level-store addresses 0 to 63 in all 16 macros
 together, eligibility addresses 0 to 127 in both banks of every lane, and
-subscription addresses 0 to 255. Pending, hold, anchors, counters and sequence
-registers reset to zero. ``bk_ready`` and ``cu_ready`` rise only when the
-clear has finished, so no transfer completes before edge 259, and both are
-high by edge 260. ``STATUS.clear_done`` shows the end of the clear. The
-port-visible effect of each reset is given in *Mersey-BVG interface*, section
-Resets.
+subscription addresses 0 to 255. The level store's write-back logic forces
+its data to zero. The eligibility banks write the credit buffer's head
+eligibility word and the subscription macros their lane's slot mask, and both
+reset to zero. No credit record enters before the clear is done, and taking
+the zero from the head keeps the clear off the credit write data that runs to
+all 16 eligibility macros. Pending, hold, anchors, counters and sequence
+registers reset to zero. ``bk_ready`` and ``cu_ready`` rise at edge 259, when
+the clear has finished, so the first transfer can complete at edge 260.
+``STATUS.clear_done`` shows the end of the clear. The port-visible effect of
+each reset is given in *Mersey-BVG interface*, section Resets.
 
 Clocks and clock gating
 =======================
@@ -390,8 +442,8 @@ stay within 380 ps to every flop and every macro clock pin. The macro clock
 pins hang on the register tree behind their clock gates, not on a tree of
 their own, to keep their arrival close to the flops that talk to them.
 
-Every clock gate is a ``bvg_clock_gate`` (an ``ICGx*`` cell) with its test
-enable on ``scan_en``.
+Every clock gate is a ``bvg_clock_gate`` (``ICGx1_ASAP7_75t_L`` in the RTL)
+with its test enable on ``scan_en``. There are 132 of them.
 
 .. list-table::
    :header-rows: 1
@@ -408,45 +460,69 @@ enable on ``scan_en``.
      - matrix load (scan-start read done and not stalled)
    * - each lane's pipeline
      - 8
-     - ``~stall_q`` and work in the lane
+     - ``~stall`` and work in the lane
    * - the merge's bundle register
      - 1
-     - ``~stall_q`` and a bundle arriving
+     - ``~stall`` and a bundle arriving
+   * - the merge's output register
+     - 1
+     - output empty or ``vw_ready`` high, and a bundle to load
+   * - the merge's skid register
+     - 1
+     - output full and ``vw_ready`` low, and a bundle moving
    * - live and shadow anchors, one gate per pair each
      - 64
-     - write of that pair's anchor
-   * - APB registers
+     - write of that pair's anchor, or the core reset
+   * - APB response registers and CTRL
      - 1
-     - an APB access
+     - an APB response, or the APB reset
 
 Timing exceptions
 -----------------
 
 These are the only exceptions, each with its reason.
 
-* ``clk`` and ``pclk`` are asynchronous clock groups in both modes. Every
-  crossing is a ``bvg_sync`` or the register-read handshake, whose data is
-  held stable while the request is high.
-* Paths from ``rst_n`` and ``presetn`` to their reset synchronizers are false,
-  because their release is resynchronized there. Paths from the synchronizer
-  outputs, including the asynchronous clears of the ready flops, are timed.
-* ``scan_en`` is 0 in function mode and 1 in shift mode.
-* The macros' timing views are typical-only, so their arcs carry a 10% late
-  derate at both corners. Figures that rest on them are estimates.
+* Paths between ``clk`` and ``pclk`` get a maximum delay of one core period
+  (711 ps) without clock latency, and no hold check, in both modes. The clocks
+  have no set phase, and every crossing ends in a ``bvg_sync`` or in the
+  register-read handshake, whose holding register stays still while the
+  acknowledge is high. The bound keeps the skew between the handshake's bits
+  small.
+* ``rst_n`` and ``presetn`` are timed from the clock edge with no budget,
+  bounded at 711 ps, and have no hold check. Their release is resynchronized
+  in the reset synchronizers, and removal at those flops is not checked.
+  Paths from the synchronizer outputs, including the asynchronous clears of
+  the ready flops, are timed.
+* ``scan_en`` is 0 in function mode and 1 in shift mode, and shift mode also
+  holds ``rst_n`` and ``presetn`` at 1.
+* Ports that carry nothing in a mode are timed from the clock edge with a
+  bound of one core period. These are the scan ports in function mode and the
+  functional ports in shift mode, where the tester moves the inputs at no set
+  time, so they also have no hold check.
+* The macros' timing views are typical-only, so their cell delays carry a 10%
+  derate (0.90 early, 1.10 late) on top of the 5% OCV. Figures that rest on
+  them are estimates.
 
 Scan
 ====
 
-Full scan uses chains by clock domain, and no chain needs a lockup latch.
+Full scan uses chains by clock domain, so no chain needs a lockup latch.
 There are 16 core chains on ``clk`` (``scan_in[15:0]``, ``scan_out[15:0]``)
-and one APB chain on ``pclk`` (``scan_in[16]``, ``scan_out[16]``), stitched by
-placement after the flops are swapped for scan flops. The 16 core chains are
-balanced to within one flop, and their lengths are measured at stitching.
-``scan_en`` selects the scan input of every scan flop and turns on every clock
-gate, and it gets its own buffer tree. The asynchronous-reset flops and the
-synchronizer flops stay off the chains. Shift mode holds ``rst_n`` and
-``presetn`` high. In shift mode the macros are clocked with arbitrary inputs,
-so their contents are lost.
+of about 1,006 flops each, and one APB chain of 54 flops on ``pclk``
+(``scan_in[16]``, ``scan_out[16]``). At the floorplan every plain flop
+outside the synchronizers becomes the scan flop of the same drive and Vt. After global placement the core flops
+are split by location into 16 equal groups (four columns by four rows), so
+the core chains are balanced to within one flop. Each group is threaded in a
+snake through strips of four rows, and the chains are numbered west to east
+by their ``scan_in`` pins. The length of each chain is reported at stitching.
+
+The scan flop (``SDFH``) has only a QN output, so every stage of a chain
+inverts, and shift patterns must allow for it. ``scan_en`` selects the scan
+input of every scan flop and turns on every clock gate. It has its own buffer
+tree, placed by location with at most 24 loads per buffer. The
+asynchronous-reset flops and the synchronizer flops stay off the chains.
+Shift mode holds ``rst_n`` and ``presetn`` high. In shift mode the macros are
+clocked with arbitrary inputs, so their contents are lost.
 
 Timing budgets
 ==============
@@ -455,9 +531,9 @@ Stage A budget
 --------------
 
 Stage A runs from the matrix flops over the broadcast wire to every lane,
-through the AND and a 64-input OR per level, and then picks the first eligible
-level of each group and selects its maker bits. It is the critical path of the
-block.
+through the AND and a 64-input OR per level, and then through the masked tree
+that keeps the makers of each group's first eligible level. It is the critical
+path of the block.
 
 ===================================================================  ======
 Item                                                                 ps
@@ -471,9 +547,12 @@ path delay before the 5% late derate (645 / 1.05)                    614
 ===================================================================  ======
 
 The front of the path costs about 380 ps at SS in LVT (flop 82, broadcast 140,
-AND 43, level OR 115), which leaves about 234 ps for the group pick over eight
-levels and the 8:1 select of 64 maker bits. These delays are estimates until
-placed timing replaces them. SLVT is used on this path first.
+AND 43, level OR 115), which leaves about 234 ps for the tree over eight
+levels. These delays are estimates. At the first placement, before any timing
+repair, stage A missed by up to 282 ps. About 290 ps went to the matrix flop
+and its unrepaired broadcast and about 250 ps to a one-hot group select
+fanning out to 64 maker bits, which the masked tree has since replaced (run
+record *First placement: level-store block against the split*).
 
 Macro paths
 -----------
@@ -495,9 +574,11 @@ rest on that view and are estimates.
    * - level-store read, write-back AND-OR, ``wd_in``
      - 400 ps (the macro's 50 ps setup in place of the flop's)
 
-Each macro input driven from a flop needs 50 ps of hold at both corners, so we
-leave room in the pin channels for a few hold buffers per such input. The
-write-back data comes from the macro's own read data and needs none.
+Each macro input driven from a flop needs 50 ps of hold at both corners. The
+level-store channels have rows for a few hold buffers per such input. The lane
+channels have none, so the lane macros' hold buffers go in the rows beside
+their tiles. The write-back data comes from the macro's own read data and
+needs none.
 
 Port budgets
 ------------
@@ -522,17 +603,17 @@ handshake signals run the other way, so we chose theirs. ``bk_ready`` and
 budget. ``vw_ready`` is the one input used before a register. It takes the
 latest arrival that we accept on any other input, 355 ps, so the publisher is
 held to no tighter timing than the credit engine. That leaves 711 - 355 - 21 -
-25 = 310 ps inside the block, or 295 ps before the late derate, for the buffer
-tree from ``vw_ready`` to about 850 load and select pins of the output and
-skid registers. Scan data takes the APB budget because both run at 100 MHz
-from the south edge.
+25 = 310 ps inside the block, or 295 ps before the late derate. ``vw_ready``
+reaches only the enables of the output and skid clock gates and the
+``vw_valid``, skid-full and stall flops, so the data flops of those two
+registers need no buffer tree from it. Scan data takes the APB budget because
+both run at 100 MHz from the south edge.
 
 Vt use
 ------
 
-LVT is the base Vt for logic, flops and the clock tree. SLVT, at most 32% of
-cells, goes to stage A and the other long paths. RVT recovers leakage where
-slack allows.
+Every flop is LVT, and LVT is the base Vt for the clock tree. Logic uses LVT,
+RVT or SLVT as slack requires, and SLVT must stay at or below 32% of cells.
 
 Floorplan
 =========
@@ -541,9 +622,8 @@ Core size
 ---------
 
 The outline is a rectangle 1.25 wide to 1 tall, sized for 57% utilization at
-the start because the lane broadcast is wire-bound. Until synthesis replaces
-it, we take an estimate of 13,000 um\ :sup:`2` of cells, against the macro
-area below.
+the start because the lane broadcast is wire-bound. The first synthesis gives
+12,824 um\ :sup:`2` of cells, against the macro area below.
 
 ==================  ========  ==================  ==================
 Macro               Count     Size (um)           Area (um\ :sup:`2`)
@@ -554,97 +634,149 @@ fakeram7_256x32     8         8.36 x 42.0         2,809.0
 total               40                            33,485.0
 ==================  ========  ==================  ==================
 
-The core area is (13,000 + 33,485) / 0.57 = 81,553 um\ :sup:`2`. Its height is
-sqrt(81,553 / 1.25) = 255.4 um and its width 319.3 um. We round to 320 x 256
-um (81,920 um\ :sup:`2`, 56.7%). Outside the macros that leaves 48,435
-um\ :sup:`2` for 13,000 um\ :sup:`2` of cells, about 27%, which is the room
-for the matrix wiring. The ratio applies to the die, which holds the core with
-the same margin on every side. When synthesis gives the real cell area, the
-core is recomputed the same way.
+The core area is (12,824 + 33,485) / 0.57 = 81,244 um\ :sup:`2`. Its height is
+sqrt(81,244 / 1.25) = 254.9 um, which rounds up to 945 rows of 0.27 um, or
+255.15 um. The width is 81,244 / 255.15 = 318.42 um, which rounds up to whole
+0.054 um sites, or 318.44 um. Outside the macros that leaves 47,765
+um\ :sup:`2` for 12,824 um\ :sup:`2` of cells, about 27%, which is the room
+for the matrix wiring. The die adds a margin of 1.08 um (four rows) on every
+side and is 320.60 x 257.31 um. The floorplan script computes the core the
+same way from the netlist it reads, so a new synthesis resizes it.
 
 Every macro's signal pins lie on its west edge on M4, and it obstructs M1 to
 M4. Macros are placed at R0 (pins west) or MY (pins east) only, which keeps
-their pins on a vertical edge. Channel widths below are between macro edges
-and include the halos.
+their pins on a vertical edge. Every macro has a halo of 2 um, which keeps
+rows and taps clear of it. Channel widths below are between macro edges and
+include the halos.
 
-Level store as a 4 x 4 block
-----------------------------
+Level store
+-----------
 
-The level store is a 4 x 4 block in the south-west corner, flush with the
-core's west and south edges. Its four columns face each other in pairs across
-two pin channels of 15 um (MY, channel, R0, MY, channel, R0 from west to
-east), so the block is 4 x 33.25 + 2 x 15 = 163 um wide and 4 x 46.8 = 187.2
-um tall. Each channel holds the write-back logic of its eight macros. The
-ingress and the credit path sit above the block in the north-west, beside
-their pins on the west edge above it. The lanes form one compact cluster in
-the 157 um east of the block, with the working matrix between the block and
-the lanes, so each matrix net spans the cluster and not the die. The merge
-sits at the east edge beside the view pins, and the APB registers near the
-south middle.
+The level store is split into two groups of eight macros, one against the
+west edge and one against the east edge, with all pins facing the lanes
+between them. The west group holds macros 0 to 7 (levels 0 to 31) in two
+columns at MY. Its outer column (macros 0 to 3) stands one halo inside the
+west edge, and its inner column (macros 4 to 7) stands across an 18.4 um
+channel east of it. The east group mirrors it at R0, with macros 8 to 11 in
+the inner column and 12 to 15 in the outer column one halo inside the east
+edge. In each column the
+four macros abut, from the lowest-numbered at the south edge upward, and the
+column stands one halo above the south edge.
 
-This block is short of routing tracks. All 4,096 read nets must leave it
-eastward toward the matrix. Over the block the macros take M1 to M4, M5 and M7
-run vertically and M8 carries power, so only M6 runs east. At a 64 nm pitch,
-187 um of block height gives 187 / 0.064 = 2,922 M6 tracks before power
-straps, so at least 4,096 - 2,922 = 1,174 nets must go round the block. The
-other layout first considered, two rows of eight along the north and south
-edges, needs 8 x 33.25 + 4 x 15 = 326 um of width against a core of 320 um, so
-it does not fit.
+Each group is 2 x 33.25 + 18.4 = 84.9 um wide and 4 x 46.8 = 187.2 um tall,
+and the lanes get the 318.44 - 2 x (2 + 84.9) = 144.6 um between them. The
+channel keeps 18.4 - 2 x 2 = 14.4 um of rows inside the halos, enough for
+taps, and holds the outer column's write-back logic. The inner column's
+write-back logic goes on the lane side.
 
-Level store split in two
-------------------------
+The level store must pass its 4,096 read nets toward the lanes. Over the
+macros M1 to M4 are blocked, M5 and M7 run vertically and M8 carries power, so
+M6 alone runs across them. At a 64 nm pitch, 187 um of column height gives
+187 / 0.064 = 2,922 M6 tracks before power straps. In the split, the inner
+column's 1,024 read nets leave from pins that already face the lanes, and
+only the outer column's 4 x 256 = 1,024 nets cross the inner column, which
+leaves 1,898 tracks for straps and other nets.
 
-The split puts a 2 x 4 group of eight macros on each side of the lanes, both
-flush with the south edge, with all pins facing the lanes. The west group
-stands at the west edge (outer column MY, a 15 um channel, inner column MY).
-The east group mirrors it (inner column R0, a 15 um channel, outer column R0)
-and stands 20 um in from the east edge, which leaves a strip for the merge
-beside the view pins. Each group is 2 x 33.25 + 15 = 81.5 um wide and 187.2 um
-tall, and the lanes get the 320 - 2 x 81.5 - 20 = 137 um between them. The
-outer column's write-back logic sits in the group's channel, and the inner
-column's on the lane side.
+A single 4 x 4 block in the south-west corner, with its four columns facing
+in pairs across two pin channels, would have to pass all 4,096 nets over the
+block on the same 2,922 tracks. The first placement compared the two on the
+same netlist and core, through global routing without timing repair, and the
+split is the floorplan.
 
-The inner column's 1,024 read nets leave from pins that already face the
-lanes. Only the outer column's 4 x 256 = 1,024 read nets cross the inner
-column, on the same 2,922 M6 tracks, which leaves 1,898 tracks for straps and
-other nets.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
 
-Both variants are placed and judged at placement and global route. A variant
-must route with no overflow, and between two that do, the better stage A slack
-decides. The comparison is kept in runs/.
+   * - At global routing
+     - 4 x 4 block
+     - split
+   * - overflow
+     - 197,186 tracks
+     - 1,150 tracks
+   * - setup WNS at SS
+     - -764.2 ps
+     - -281.9 ps
+   * - stage A slack
+     - -527 to -626 ps
+     - -145 to -282 ps
+
+The figures come from the run record *First placement: level-store block
+against the split*.
 
 Lane macros
 -----------
 
 Each lane's three macros form one tile. The two eligibility banks are stacked
 with pins east (MY, 16.72 x 43.2 um), and the subscription macro faces them
-with pins west (R0, 8.36 x 42.0 um) across an 8 um channel. The lane's pins
-thus share one channel that opens toward the lane logic. A tile is 16.72 + 8 +
-8.36 = 33.08 um wide.
+with pins west (R0, 8.36 x 42.0 um) across an 8 um channel. The lane's 351
+macro pins thus share one channel that opens toward the lane logic. The
+channel has no rows left inside the halos and carries routes only. A tile is
+16.72 + 8 + 8.36 = 33.08 um wide.
 
-With the 4 x 4 block, four tiles stand in a row along the north edge of the
-east part and four along its south edge, each row 4 x 33.08 = 132.3 um long
-and flush with the east edge, inside the 157 um east of the block. The middle
-of the east edge stays free for the view pins. In the split, the eight tiles
-stand in one row along the north edge, four on each side of a 10 um gap at the
-middle for the clock pin, 8 x 33.08 + 10 = 274.6 um of the 320 um edge. The
-row's lower edge is 256 - 43.2 = 212.8 um above the core's south edge, which
-is 25.6 um above the level-store groups before halos.
+The eight tiles stand in one row along the north edge, four on each side of a
+10 um gap at the middle for the clock pin, 8 x 33.08 + 10 = 274.6 um of the
+318.44 um edge. The row is centred, 21.9 um in from each end, which leaves the
+corners above the level-store groups open for pins. It hangs one halo below
+the north edge, so its lower edge is about 255.15 - 2 - 43.2 = 209.9 um above
+the core's south edge. The level-store groups end at about 2 + 187.2 = 189.2
+um, which leaves 20.7 um between the two, 16.7 um of rows inside the halos.
+Macro corners are snapped to whole M4 pitches (48 nm) so that their M4 pins
+fall on tracks, which moves these figures by less than 0.05 um.
+
+Standard cells are placed freely by timing-driven global placement at a
+target density of 0.6.
 
 Pins
 ----
 
-Book changes and credit updates are on the west edge, views on the east edge,
-APB and scan on the south edge, and ``clk`` and ``rst_n`` on the north edge
-with ``clk`` at its middle. Signals route on M1 to M7.
+Pins sit only where no macro stands within 12 um of the edge. Positions below
+are along the die edge, from its south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 46
+
+   * - Pins
+     - Edge
+     - Place
+   * - ``bk_*``, ``cu_*``
+     - west
+     - north end, above the level store, y = 192.3 to 245.3 um
+   * - ``vw_*``
+     - east
+     - north end, above the level store, y = 192.3 to 245.3 um
+   * - ``apb_*``, ``pclk``, ``presetn``, ``scan_*``
+     - south
+     - middle, between the level-store groups, x = 90.0 to 230.6 um
+   * - ``clk``
+     - north
+     - middle, x = 160.3 um, on M5
+   * - ``rst_n``
+     - north
+     - beside ``clk`` in the gap of the lane row, x = 157.3 to 163.3 um
+
+The book-change, credit and view pins are kept off the level store's stretch
+of the west and east edges, because its crossing nets fill M6 there. The
+views therefore leave at the north end of the east edge and not at its
+middle. Pins on the west and east edges use M4 and M6, and pins on the north
+and south edges M5 and M7. Signals are routed on M2 to M7 and the clock on M4
+to M7, and M8 and M9 carry only power.
 
 Power grid
 ==========
 
-The grid runs from the M1 rails through M5 and M6 straps, which also reach the
-macros' M4 supply stripes, to an M8 and M9 mesh that carries only power. We
-feed it at the chip's bump sites over the block, taken as a regular array of
-points on M9, and not over every strap, which would hide the drop.
+The grid has M1 and M2 rails along the rows, vertical M5 straps (0.12 um
+every 5.4 um), horizontal M6 straps (0.288 um every 10.8 um) and an M8 and M9
+mesh of 1.6 um straps every 10.8 um for each net, which carries only power.
+M7 holds only short risers between M6 and M8 (0.288 um every 10.8 um), which
+take 6.5% of its tracks, because it is the top signal layer. The M5 straps
+also run over the macros, where they meet the macros' M4 supply pins. The
+block's supply pins are its M9 straps. The via arrays from M6 to M9 use cut
+pitches set by hand, because the default arrays break the via spacing rules
+of V6 to V8.
+
+We feed the grid at the chip's bump sites over the block, taken as a regular
+array of points on M9, and not over every strap, which would hide the drop.
 
 Macro power
 -----------
@@ -676,8 +808,8 @@ while it lasts. The Liberty figures come from typical-only views, which makes
 this sum an estimate, and sign-off computes the real one from the workload's
 activity on the final netlist.
 
-Three quarters of the macro power (81.2 mW) is in the lane macros, and the
-grid must be densest over their tiles.
+Three quarters of the macro power (81.2 mW) is in the lane macros, so the
+drop will be largest under the lane row along the north edge.
 
 Static drop
 -----------
@@ -691,15 +823,19 @@ about 190 mW for the cells, which is 429 mA on each net at 0.7 V.
 
 The chip's bumps over the block are taken as a square array for each net at a
 pitch of 50 um, with VSS offset from VDD by half a pitch in both directions.
-Every bump has a 16 um pad and feeds each M9 strap of its net under the pad.
-Over the 320 x 256 um core that is 6 x 5 = 30 bumps per net, about 14.3 mA
-each. To check the mesh share, treat each bump's 50 x 50 um tile as a disc of
-the same area (radius r = 28.2 um) fed from a pad of the same area as the
-bump's (radius a = 9.0 um). With a current density J of 5.2 uA/um\ :sup:`2`
-and a mesh resistance R of about 2.3 ohm per square per net (1.6 um straps
-every 10.8 um at 0.34 ohm per square), the drop at the tile's edge is J R
-(r\ :sup:`2` ln(r/a) - (r\ :sup:`2` - a\ :sup:`2`)/2) / 2, about 3 mV. The
-mesh is then well inside its share, and the chip's bump rules, not the mesh,
-limit the pitch. These figures are estimates. The first full sign-off pass
-measures the drop per rail on this array, and the chip must provide bumps over
-the block at least this densely.
+Every bump has a 16 um pad and feeds each M9 strap of its net under the pad,
+or the nearest one if none lies under it. The VDD array of 6 x 5 = 30 bumps
+is centred on the 318.44 x 255.15 um core, and the offset VSS array fits
+7 x 6 = 42. That is about 14.3 mA per VDD bump and 10.2 mA per VSS bump. To check
+the mesh share, treat each bump's 50 x 50 um tile as a disc of the same area
+(radius r = 28.2 um) fed from a pad of the same area as the bump's (radius
+a = 9.0 um). With a current density J of 5.3 uA/um\ :sup:`2` and a mesh
+resistance R of about 2.3 ohm per square per net (1.6 um straps every 10.8 um
+at 0.34 ohm per square), the drop at the tile's edge is J R
+(r\ :sup:`2` ln(r/a) - (r\ :sup:`2` - a\ :sup:`2`)/2) / 2, about 3 mV. Over
+the lane tiles (8 x 33.08 x 43.2 = 11,430 um\ :sup:`2`) the macros alone draw
+81.2 mW, or 116 mA, about 10 uA/um\ :sup:`2`, and the same estimate gives
+about 6 mV there. The mesh is then inside its share everywhere at one pitch,
+and the chip's bump rules, not the mesh, limit the bump pitch. These figures
+are estimates. The first full sign-off pass measures the drop per rail on this
+array, and the chip must provide bumps over the block at least this densely.
