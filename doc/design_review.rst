@@ -2,12 +2,13 @@
 Mersey-BVG design review
 ========================
 
-The specification was read against the requirements by working concrete
-cases through it, and every case that failed led to a fix or a written reason
-for none. Rows 1 to 11 come from the first reading and rows A1 to A4 from a
-second reading of the fixed specification. Tests are runs of the top-level
-testbench, selected with ``+test=NAME``, and placement, timing and sign-off
-results are kept as run records in runs/.
+The specification was read against the requirements by working concrete cases
+through it, and every case that failed led to a fix or a written reason for
+none. Rows 1 to 11 come from the first reading and rows A1 to A4 from a second
+reading of the fixed specification. The design as built had the same review,
+in the second table. Tests are runs of the top-level testbench, selected with
+``+test=NAME``, and placement, timing and sign-off results are kept as run
+records in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -138,8 +139,9 @@ results are kept as run records in runs/.
        and a publisher that waits for ``vw_valid`` before raising ready hangs.
      - high
      - The stall is registered from a refused valid (``vw_valid`` and not
-       ``vw_ready``). The output register loads when it is empty or
-       ``vw_ready`` is high, and ``vw_valid`` never waits for ``vw_ready``.
+       ``vw_ready``). The output register can load whenever it is empty or
+       ``vw_ready`` is high (case B1 gives from where), and ``vw_valid``
+       never waits for ``vw_ready``.
      - ``idle_wait``, with ``vw_ready`` raised only after ``vw_valid``, and
        ``backpressure``.
    * - A2
@@ -179,3 +181,118 @@ specification*, sections Timing budgets, Floorplan and Power grid.
 
 The skid register holds one bundle, not two. With the stall registered from a
 refused valid, at most one bundle moves after the refusal.
+
+Design as built
+===============
+
+The specification and the interface were read again with only the
+requirements beside them, and each case was then checked against the RTL and
+the layout scripts. Where the design already behaved correctly, the fix was
+to the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 31 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - B1
+     - Read as written, the output register could copy the bundle register
+       at a stalled edge. With step 255 of one scan, a one-step gap, step 0
+       of the next and ``vw_ready`` 1, 0, 1, 1, step 0 is sent twice.
+     - high
+     - The RTL already has the bundle register's valid bit and moves a
+       bundle only at an advancing edge (``view_moves = advance &&
+       view_valid``). The specification now says so, with this case as its
+       example.
+     - ``backpressure``, with a one-step gap between two scans and
+       ``vw_ready`` 1, 0, 1, 1.
+   * - B2
+     - The specification had every other flop reset synchronously.
+       Resetting the core side of the register-read handshake lets a core
+       reset drop the acknowledge and reload the holding register while the
+       ``pclk`` side reads it, which tears or loses the read.
+     - medium
+     - None in the RTL, whose request synchronizer, acknowledge and holding
+       register have no reset. The specification now says which flops are
+       not reset and how the handshake reaches a known state after the APB
+       reset.
+     - ``core_reset``, with short ``rst_n`` pulses in each phase of a
+       core-register read.
+   * - B3
+     - The 6 mV share below M8 was asserted. A subscription macro draws about
+       18.4 uA/um\ :sup:`2` and reaches M6 only through one or two 0.12 um
+       M5 straps per net, so its drop depends on the straps over the macros.
+     - medium
+     - The specification gives each layer's pitch per net over the macros as
+       the flow builds them and derives the drop, about 28 mV on VDD at the
+       subscription macros and 34 mV with the mesh, against 21 mV. This is
+       still open. The grid over the lane row must be made denser, and M6
+       every 5.4 um per net gives about 8 mV in the same estimate.
+     - The sign-off IR run, to be recorded in runs/, with the drop per net.
+   * - B4
+     - The ``vw_ready`` budget was taken to a flop, but two of its five ends
+       are the output and skid clock gate enables, with 41 to 57 ps of setup
+       and a clock that arrives 60 to 100 ps before their flops'.
+     - low to medium
+     - The budget is now derived at the gates, 178 to 234 ps. The flow does
+       not fix the places of the gates and the three flops and leaves them to
+       timing-driven placement.
+     - The sign-off timing run, to come.
+   * - B5
+     - "No scan of the pair starts between begin and commit" and the pause
+       act at the grant, and a stall can delay a granted scan's start past a
+       begin or a pause, so a check written from the documents fails a
+       correct design.
+     - low
+     - Both rules are now stated at the grant. A scan granted before the
+       begin or the pause takes effect still starts, and shows none of the
+       move's rewrites.
+     - ``anchor``, which checks a scan granted before a begin takes effect.
+   * - B6
+     - The lane channel could be read as holding cells, and the lane macros'
+       hold buffers were put beside tiles that abut.
+     - low
+     - The floorplan drops row pieces under 14 um, so the channel has no
+       rows and carries routes only. The hold buffers go in the rows south of
+       the lane row, as the specification now says.
+     - The layout runs, with hold repaired at FF from the clock tree on.
+   * - B7
+     - The reference for snapping macros to the M4 pitch was not given.
+       Snapping to the core origin, 22.5 pitches from the die origin, puts
+       every pin half a track off.
+     - low
+     - None in the flow, which snaps each macro's y to whole pitches from the
+       die origin, where the M4 tracks start. The specification now says so.
+     - The layout runs.
+   * - B8
+     - The wait states of a core register read that is waiting when the
+       core enters reset were not given.
+     - low
+     - The interface now gives them, 2 to 5, with ``apb_ready`` at the third
+       or fourth ``pclk`` edge after ``rst_n`` falls.
+     - ``core_reset``.
+   * - B9
+     - It was not said whether a lane's mask slot is free for the next record
+       at the edge at which it writes.
+     - low
+     - It is not. The next record for the lane issues one edge later at the
+       earliest, as in the RTL.
+     - ``credit``.
+   * - B10
+     - The rule that an input meets at most a load enable or a 2:1 mux
+       before its register fails for ``bk_valid`` and ``cu_valid``, which
+       also feed the ready and count logic.
+     - low
+     - The rule now covers the data inputs, and the valid paths are named
+       with their budgets.
+     - The sign-off timing run.
+   * - B11
+     - The ``rst_n`` pin was given as a 6 um range.
+     - low
+     - It is one position, on M5 2.0 um west of ``clk``. The flow still lets
+       the pin placer choose within the range and must place it there.
+     - The layout runs.

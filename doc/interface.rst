@@ -12,11 +12,14 @@ Ports
 =====
 
 Every output is driven by a register (``scan_out`` by the last flop of its
-chain after stitching, and tied to 0 in RTL). Every input goes straight into a
-register's D logic, through at most a load enable or a 2:1 mux, except
-``vw_ready``, which drives the load enables of the output and skid registers
-directly. Budgets are defined in *Mersey-BVG specification*, section Port
-budgets, and pin places in its section Pins.
+chain after stitching, and tied to 0 in RTL). Every data input goes straight
+into a register's D logic, through at most a load enable or a 2:1 mux.
+``bk_valid`` and ``cu_valid`` also feed the accept, which drives the buffer's
+load enables and, through a few gates of count logic, the buffer count, the
+ready flop and the counter's registered accept. ``vw_ready`` drives the clock
+gate enables of the output and skid registers directly. Budgets are defined in
+*Mersey-BVG specification*, section Port budgets, where these paths are
+covered, and pin places in its section Pins.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +42,7 @@ budgets, and pin places in its section Pins.
      - 1
      - asynchronous
      -
-     - north, beside ``clk``
+     - north, 2.0 um west of ``clk``
    * - ``bk_valid``, ``bk_data``
      - in
      - 1, 64
@@ -140,9 +143,13 @@ Bits     Field
 
 Op 0 sets the maker's bit at the level, op 1 clears it, and op 2 clears all 64
 bits of the level. Fields that an op does not use are ignored. An anchor move
-is a begin, the rewrites of the pair's levels, and a commit. Between the begin
-and the commit no scan of the pair starts, and the commit makes both sides
-pending with the new anchor.
+is a begin, the rewrites of the pair's levels, and a commit. Once the begin
+has taken effect, no scan of the pair is granted until the commit has taken
+effect, and the commit makes both sides pending with the new anchor. A scan
+granted at or before the edge at which the begin takes effect still starts,
+even when a stall delays its start past the begin. It shows none of the
+move's rewrites, and the old anchor unless the move has no rewrites and its
+commit comes before the scan starts.
 
 Credit update, ``cu_data``
 --------------------------
@@ -274,8 +281,8 @@ high.
 Offset   Name           Access  Domain  Reset         Fields
 =======  =============  ======  ======  ============  ============================================
 0x000    ID             RO      pclk    0x4256_4701   constant
-0x004    CTRL           RW      pclk    0             [0] scan_pause, no new scan starts, a running
-                                                      scan completes
+0x004    CTRL           RW      pclk    0             [0] scan_pause, no new scan is granted, and a
+                                                      granted or running scan completes
 0x010    STATUS         RO      core    0             [0] clear_done, [1] scan_active,
                                                       [2] scan_paused
 0x014    SCAN_COUNT     RO      core    0             scans started, wraps
@@ -302,6 +309,7 @@ Access                                                  Wait states  ``apb_slver
 read of ID, read or write of CTRL                       1            0               register on a read, else 0
 write to an RO register, or any unmapped address        1            1               0
 core register while the core is in reset                1            1               0
+core register read waiting when the core enters reset   2 to 5       1               0
 read of a core register                                 5            0               register
 ======================================================  ===========  ==============  =========================
 
@@ -318,6 +326,12 @@ returns within about three ``clk`` cycles of the request, well inside a
 idle before the next access can raise its request. A write to CTRL changes
 the bit at the edge that raises ``apb_ready``, and the core sees it two or
 three ``clk`` edges later, before the access completes.
+
+A read that is waiting for the handshake when the core enters reset ends when
+the ``pclk`` side's synchronizer sees the reset. ``apb_ready`` then rises with
+the error at the third or fourth ``pclk`` edge after ``rst_n`` falls, unless
+the normal response has come first. Either way the read takes no more than
+five wait states.
 
 Resets
 ======
@@ -342,10 +356,10 @@ a ready output is high transfers normally.
 APB accesses to ID and CTRL go on as usual, and CTRL keeps its value. The
 ``pclk`` side sees the core's reset through a synchronizer. A core register
 access while it sees the reset gets an error response, and so does an access
-already waiting for the handshake when the core enters reset. A reset pulse
-too short for the ``pclk`` side to see leaves such an access to complete
-normally, with the value that the core sampled for it, taken either before
-or after the reset and never a mix of the two. The core's acknowledge
+already waiting for the handshake when the core enters reset (see Responses).
+A reset pulse too short for the ``pclk`` side to see leaves such an access to
+complete normally, with the value that the core sampled for it, taken either
+before or after the reset and never a mix of the two. The core's acknowledge
 follows the request through its reset for this reason. An access whose setup
 cycle is sampled at the fourth ``pclk`` edge after ``rst_n`` rises, or later,
 gets a normal response (``STATUS.clear_done`` is 0 until the clear ends).
@@ -392,12 +406,18 @@ Requests that meet
        starts next already shows the change, and one more scan follows.
    * - A book change to a pair that is held by an anchor move
      - It is written to the store and sets the pending bit, and no scan of
-       the pair starts before the commit.
+       the pair is granted before the commit.
    * - An anchor begin or commit during a scan of that pair
      - The running scan keeps the anchor and levels latched at its start, so
        all its bundles carry the old anchor. The begin holds later scans of
        the pair, and the commit makes both sides pending, so the next scans
        show the new anchor with the rewritten levels.
+   * - An anchor begin after its pair's scan is granted, with the scan start
+       delayed by a stall
+     - The scan starts and shows the levels from before the move's
+       rewrites, which wait until its matrix has loaded. Its anchor is the
+       old one unless the move has no rewrites and commits first. The begin
+       holds only later grants of the pair.
    * - A commit without a begin, or two begins before a commit
      - The commit copies whatever the shadow anchor holds (0 after reset).
        A second begin replaces the shadow price, and the pair stays held.
@@ -412,7 +432,8 @@ Requests that meet
        other.
    * - Two credit records for one subscriber, or one lane
      - They take effect in the order accepted. The second waits until the
-       first one's mask has left the slot.
+       first one's mask has left the slot, and issues one edge after the
+       slot's write at the earliest.
    * - A mask write waiting in its lane's slot
      - It replaces the read of the step that next reads its address, and that
        step uses the new mask. With no scan issuing steps and no held read it
@@ -424,8 +445,10 @@ Requests that meet
    * - A book change and a credit record accepted at the same edge
      - The two ports are independent, and the order between them is free.
    * - ``scan_pause`` set during a scan
-     - The running scan completes. No new scan starts, and pending bits
-       stay set until the pause is cleared.
+     - The running scan completes, and so does a scan granted before the
+       core sees the pause, even if a stall delays its start. No further
+       scan is granted, and pending bits stay set until the pause is
+       cleared.
    * - An APB access during the core's reset
      - ID and CTRL respond normally. A core register gets an error response
        with ``apb_rdata`` 0 (see Core reset alone).

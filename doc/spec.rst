@@ -180,8 +180,17 @@ pair's hold bit. A commit copies the shadow anchor to the live anchor, clears
 the hold bit and sets the pending bits of both sides. A commit without a begin
 copies whatever the shadow holds. Each scan latches the live anchor of its
 pair at its scan-start edge, which gives every bundle of a scan the same
-anchor. A held pair starts no scan, and no view shows a new anchor on old
-levels or the reverse.
+anchor.
+
+The hold bit keeps the pair from being granted, and it is checked only at the
+grant. A scan of the pair granted at or before the edge at which the begin
+takes effect still starts, and under a stall its scan-start edge can come
+after the begin. That scan shows none of the move's rewrites, because the
+scan block keeps them out of the level store until its matrix has loaded. It
+also shows the old anchor, since the commit follows the rewrites in the
+buffer. Only a move with no rewrites can commit before such a scan starts,
+and then the scan shows the new anchor on levels that the move leaves as they
+were. No view therefore shows a new anchor on old levels or the reverse.
 
 The ingress sets ``FEED_SEQ`` from every record at issue. ``CHANGE_COUNT``
 counts accepted records from a registered copy of the accept, because a 32-bit
@@ -198,10 +207,13 @@ picks the first eligible index after the last one granted, in the order pair x
 finished, the synchronized ``scan_pause`` is low, some index is eligible, and
 either no scan is issuing steps or the step issued at e is 255. The grant
 register takes {pair, side} and the pending bit clears at e, unless a
-write-back sets it at the same edge, which wins. Whether any index is eligible
-is kept in a register, loaded from the next state of the pending and hold
-bits, so the grant and the scan block that stops the ingress do not wait for
-a 64-input OR on their way to the macros.
+write-back sets it at the same edge, which wins. The pause and the hold bits
+act only on the grant. A scan granted at an edge at which the synchronized
+``scan_pause`` is still low starts at its scan-start edge, however long a
+stall delays that edge. Whether any index is eligible is kept in a register,
+loaded from the next state of the pending and hold bits, so the grant and the
+scan block that stops the ingress do not wait for a 64-input OR on their way
+to the macros.
 
 At the next advancing edge after the grant (the scan-start edge R) all 16
 level-store macros read {pair, side}, the live anchor of the pair is latched
@@ -348,13 +360,28 @@ Output merge and back-pressure
 ==============================
 
 The merge has the bundle register, the output register (``vw_valid``,
-``vw_data``) and one skid register, each behind its own clock gate.
-``vw_ready`` drives the enables of the output and skid registers directly,
-because a valid/ready sender must act on ready in the same cycle. The output
-register loads whenever it is empty or ``vw_ready`` is high, from the skid
-register if that is full and otherwise from the bundle register. A bundle
-that leaves the bundle register while the output register can take nothing
-goes into the skid register.
+``vw_data``) and one skid register, each behind its own clock gate and each
+with a valid bit. ``vw_ready`` drives the enables of the output and skid
+registers directly, because a valid/ready sender must act on ready in the
+same cycle.
+
+The bundle register belongs to the moving group, so at a stalled edge it
+keeps both its bundle and its valid bit. A bundle moves out of it only at an
+advancing edge at which its valid bit is set. At such an edge the bundle goes
+to the output register if that is empty or ``vw_ready`` is high, and to the
+skid register otherwise. At every other edge at which the output register is
+empty or ``vw_ready`` is high, the output register takes the skid register's
+bundle if the skid register is full, and otherwise it is left empty. The
+output and skid registers never copy the bundle register at a stalled edge,
+because the bundle will still move at the next advancing edge and would be
+sent twice.
+
+For example, take step 255 of scan A, one edge with no bundle, then step 0 of
+scan B, with ``vw_ready`` 1, 0, 1, 1 at four edges in a row. At the first edge
+A255 enters the output register. At the second it is refused, the stall is
+set and B0 enters the bundle register. At the third A255 transfers, but the
+edge is stalled and the skid register is empty, so the output register
+empties. At the fourth edge B0 moves into the output register, once.
 
 The stall is registered from a refused valid, ``stall <= vw_valid &
 ~vw_ready``, and resets to 0. While ``stall`` is high the whole moving group
@@ -395,10 +422,16 @@ The slot holds one mask and its address k. It writes the subscription macro at
 the first edge after e at which either a step reads address k, or no step
 issues and the subscription macro has no held read. In the first case the
 write replaces the step's read, and the lane takes the subscription bit from
-the slot's mask for that step and keeps it through any stall. The slot then
-frees. Mask writes therefore do not pause a scan. While scans run back to back
-a lane takes one mask write per scan, so a second mask write to the same lane
-waits up to 256 cycles, and the whole credit port waits behind it.
+the slot's mask for that step and keeps it through any stall. Mask writes
+therefore do not pause a scan.
+
+The slot is still busy at the edge at which it writes and frees after it. The
+next record for that lane can thus issue one edge later at the earliest. For
+example, when a mask replaces the read of step 40 at edge w, the next record
+for that lane can issue at w+1, and its own mask can be written from w+2 on.
+While scans run back to back a lane takes one mask write per scan, so a second
+mask write to the same lane waits up to 256 cycles, and the whole credit port
+waits behind it.
 
 Resets and the clear
 ====================
@@ -408,8 +441,23 @@ Resets and the clear
 ``bk_ready``, ``cu_ready``, ``vw_valid`` and ``apb_ready`` are also
 ``DFFASRHQNx1`` flops, cleared by their domain's synchronized reset, so they
 fall as soon as the reset pin falls and no transfer completes at an edge where
-its domain's reset pin is low. Every other flop resets synchronously from the
-synchronized reset, because ASAP7's scan flops have no asynchronous reset.
+its domain's reset pin is low. The other control flops reset synchronously
+from the synchronized reset, because ASAP7's scan flops have no asynchronous
+reset. Data registers that are read only under a valid bit or a count have no
+reset (the buffered records apart from the credit head's eligibility word,
+the step numbers, the lane pipeline, and the bundle, output and skid data),
+and neither have the synchronizer flops.
+
+The core side of the register-read handshake is not reset either, so a core
+reset lets a read in flight finish its handshake. It consists of the request
+synchronizer, the acknowledge and the holding register. The acknowledge is the
+synchronized request delayed by one ``clk`` edge, and the holding register
+loads only at an edge at which the synchronized request is high and the
+acknowledge low. The request itself is a ``pclk`` flop cleared by the APB
+reset. After the APB reset the request is low, so the acknowledge is low
+within three ``clk`` edges, and the ``pclk`` side raises no request before it
+has seen the acknowledge low. The holding register is unknown until the first
+read loads it, and no read returns it before then.
 
 Count the first ``clk`` edge at which ``rst_n`` is high as edge 1. The
 synchronized reset releases at edge 2, and the scheduler then writes zero to
@@ -466,10 +514,11 @@ with its test enable on ``scan_en``. There are 132 of them.
      - ``~stall`` and a bundle arriving
    * - the merge's output register
      - 1
-     - output empty or ``vw_ready`` high, and a bundle to load
+     - output empty or ``vw_ready`` high, and either the skid register full
+       or a bundle moving (bundle valid and ``~stall``)
    * - the merge's skid register
      - 1
-     - output full and ``vw_ready`` low, and a bundle moving
+     - output full, ``vw_ready`` low and a bundle moving
    * - live and shadow anchors, one gate per pair each
      - 64
      - write of that pair's anchor, or the core reset
@@ -576,8 +625,9 @@ rest on that view and are estimates.
 
 Each macro input driven from a flop needs 50 ps of hold at both corners. The
 level-store channels have rows for a few hold buffers per such input. The lane
-channels have none, so the lane macros' hold buffers go in the rows beside
-their tiles. The write-back data comes from the macro's own read data and
+channels have no rows (see Lane macros), so the hold repair puts the lane
+macros' hold buffers in the rows just south of the lane row, at the mouth of
+each channel. The write-back data comes from the macro's own read data and
 needs none.
 
 Port budgets
@@ -600,14 +650,34 @@ scan data in shift mode              4.5 ns       4.5 ns
 The requirements give figures for the data and valid signals only. The three
 handshake signals run the other way, so we chose theirs. ``bk_ready`` and
 ``cu_ready`` are register outputs like ``vw_data`` and take the view output
-budget. ``vw_ready`` is the one input used before a register. It takes the
-latest arrival that we accept on any other input, 355 ps, so the publisher is
-held to no tighter timing than the credit engine. That leaves 711 - 355 - 21 -
-25 = 310 ps inside the block, or 295 ps before the late derate. ``vw_ready``
-reaches only the enables of the output and skid clock gates and the
-``vw_valid``, skid-full and stall flops, so the data flops of those two
-registers need no buffer tree from it. Scan data takes the APB budget because
-both run at 100 MHz from the south edge.
+budget. Scan data takes the APB budget because both run at 100 MHz from the
+south edge.
+
+``bk_data`` and ``cu_data`` reach their buffer registers through at most a
+load enable and a 2:1 mux. ``bk_valid`` and ``cu_valid`` go further. Each is
+ANDed with its ready into the accept, which drives the load enables of the
+head and tail and passes through the two-bit count's next-state logic into
+the count, the ready flop and the registered copy of the accept, a few gate
+levels in all. The constraints give the valid the same budget as the data
+over these paths.
+
+``vw_ready`` is the one input used before a register. It takes the latest
+arrival that we accept on any other input, 355 ps, so the publisher is held to
+no tighter timing than the credit engine. It reaches only five endpoints, the
+enables of the output and skid clock gates and the ``vw_valid``, skid-full
+and stall flops, so the 424 data flops of those two registers need no buffer
+tree from it. The three flops keep 711 - 355 - 21 - 25 = 310 ps inside the
+block, or 295 ps before the late derate.
+
+The clock gates are the tighter ends. The enable setup of ``ICGx1`` at SS in
+LVT is 41 to 57 ps, and a gate's clock pin sees the edge earlier than the 424
+flops behind it, by the gate's own delay and the buffer tree it drives, which
+we take as 60 to 100 ps. That leaves 711 - 355 - 21 - (41 to 57) - (60 to
+100) = 178 to 234 ps, or 170 to 223 ps before the late derate, for the wire
+from the pin and a gate or two. The flow does not place the two gates and
+three flops by hand. Timing-driven placement sets them, pulled toward the pin
+by these paths and, for the stall flop, toward the moving group that it
+drives, and the sign-off timing run checks the paths.
 
 Vt use
 ------
@@ -709,9 +779,15 @@ Lane macros
 Each lane's three macros form one tile. The two eligibility banks are stacked
 with pins east (MY, 16.72 x 43.2 um), and the subscription macro faces them
 with pins west (R0, 8.36 x 42.0 um) across an 8 um channel. The lane's 351
-macro pins thus share one channel that opens toward the lane logic. The
-channel has no rows left inside the halos and carries routes only. A tile is
-16.72 + 8 + 8.36 = 33.08 um wide.
+macro pins thus share one channel that opens south toward the lane logic. A
+tile is 16.72 + 8 + 8.36 = 33.08 um wide, and the tiles abut.
+
+The channel holds no cells. The floorplan drops every row piece shorter than
+14 um left between halos, because the tap rule cannot be met in it, so the
+4 um between the halos in a lane channel has no rows, and neither has the
+6 um of the clock gap. Cells near the lane macros, including the hold buffers
+on their inputs, go in the rows south of the lane row, at the channel's
+mouth, up to about 43 um of wire from the pins at the top of the channel.
 
 The eight tiles stand in one row along the north edge, four on each side of a
 10 um gap at the middle for the clock pin, 8 x 33.08 + 10 = 274.6 um of the
@@ -720,8 +796,18 @@ corners above the level-store groups open for pins. It hangs one halo below
 the north edge, so its lower edge is about 255.15 - 2 - 43.2 = 209.9 um above
 the core's south edge. The level-store groups end at about 2 + 187.2 = 189.2
 um, which leaves 20.7 um between the two, 16.7 um of rows inside the halos.
-Macro corners are snapped to whole M4 pitches (48 nm) so that their M4 pins
-fall on tracks, which moves these figures by less than 0.05 um.
+
+The macros' M4 pins run east to west, so only their y positions need to match
+the M4 tracks. The tracks lie 12 nm above every whole 48 nm pitch counted from
+the die origin, and each macro's pins lie 12 nm above whole pitches counted
+from its own lower edge. Every macro's lower edge is therefore put on a whole
+number of pitches from the die origin. The south edge of the level-store
+columns and the north edge of the lane row are rounded inward to the pitch,
+and the macros are stacked from there, since all their heights are whole
+pitches. Snapping to the core origin would be wrong, because the core starts
+1.08 um = 22.5 pitches from the die origin, which would leave every pin half a
+track off. The x positions are not snapped. The rounding moves the figures
+above by less than 0.05 um.
 
 Standard cells are placed freely by timing-driven global placement at a
 target density of 0.6.
@@ -753,7 +839,8 @@ are along the die edge, from its south-west corner.
      - middle, x = 160.3 um, on M5
    * - ``rst_n``
      - north
-     - beside ``clk`` in the gap of the lane row, x = 157.3 to 163.3 um
+     - in the gap of the lane row, 2.0 um west of ``clk``, x = 158.3 um, on
+       M5
 
 The book-change, credit and view pins are kept off the level store's stretch
 of the west and east edges, because its crossing nets fill M6 there. The
@@ -765,15 +852,26 @@ to M7, and M8 and M9 carry only power.
 Power grid
 ==========
 
-The grid has M1 and M2 rails along the rows, vertical M5 straps (0.12 um
-every 5.4 um), horizontal M6 straps (0.288 um every 10.8 um) and an M8 and M9
-mesh of 1.6 um straps every 10.8 um for each net, which carries only power.
-M7 holds only short risers between M6 and M8 (0.288 um every 10.8 um), which
-take 6.5% of its tracks, because it is the top signal layer. The M5 straps
-also run over the macros, where they meet the macros' M4 supply pins. The
-block's supply pins are its M9 straps. The via arrays from M6 to M9 use cut
-pitches set by hand, because the default arrays break the via spacing rules
-of V6 to V8.
+The grid has M1 and M2 rails along the rows and, for each net, the straps in
+the table. VSS is offset from VDD by half a pitch on every layer. The M5, M6
+and M7 straps run unbroken across the macros, and the macros' own grid adds
+only the vias from their M4 supply pins up to M5. M7 is the top signal layer,
+and its straps, which only join M6 to M8, take 6.5% of its tracks. M8 and M9
+carry only power, and the block's supply pins are its M9 straps.
+
+=====  ==========  ==========  ==========  ===================================
+Layer  Direction   Width (um)  Pitch (um)  Over a subscription macro
+                               per net     (8.36 x 42.0 um), per net
+=====  ==========  ==========  ==========  ===================================
+M5     vertical    0.12        5.4         1 or 2 straps
+M6     horizontal  0.288       10.8        3 or 4 straps
+M7     vertical    0.288       10.8        1 strap or none
+M8     horizontal  1.6         10.8        3 or 4 straps
+M9     vertical    1.6         10.8        1 strap or none
+=====  ==========  ==========  ==========  ===================================
+
+The via arrays from M6 to M9 use cut pitches set by hand, because the default
+arrays break the via spacing rules of V6 to V8.
 
 We feed the grid at the chip's bump sites over the block, taken as a regular
 array of points on M9, and not over every strap, which would hide the drop.
@@ -839,3 +937,42 @@ about 6 mV there. The mesh is then inside its share everywhere at one pitch,
 and the chip's bump rules, not the mesh, limit the bump pitch. These figures
 are estimates. The first full sign-off pass measures the drop per rail on this
 array, and the chip must provide bumps over the block at least this densely.
+
+Below M8
+--------
+
+The 6 mV below M8 holds in the cell rows but not over the lane tiles. A
+subscription macro draws about 18.4 uA/um\ :sup:`2` (4.51 mW on 8.36 x 42.0
+um at 0.7 V), and its current reaches M6 only through the M5 straps that cross
+it. One or two straps of each net cross it, depending on where the tile falls
+against the 5.4 um pitch. A single strap carries the whole width, 8.36 x 18.4
+= 154 uA per um of its length. At 3.9 ohm per um (0.46 ohm per square over
+0.12 um) it drops J r L\ :sup:`2` / 8 = 8.7 mV between M6 straps 10.8 um
+apart, and J r L\ :sup:`2` / 2 = 16 mV over the 7.4 um that the VDD straps
+run on past their last M6 strap to the macro's top edge. The M6 and M7 runs
+to the nearest M7-to-M8 via, one per net in every 10.8 x 10.8 um, add up to
+about 12 mV.
+
+A resistance network of the straps and vias below M8 on the floorplan above
+gives the worst drops below. M8 is held ideal, the cells' 190 mW is spread
+evenly over the rows, and each macro's current goes to the M5 straps that
+cross it. The sheet resistances are the platform's per-length values at
+minimum width (0.46 ohm per square on M5, 0.38 on M6 and 0.40 on M7), and each
+via array counts the cut area of its bars (0.74 ohm per M5 to M6 crossing,
+0.26 ohm per M6 to M7 and 0.14 ohm per M7 to M8).
+
+=====================  ===========  ===========
+Below M8               VDD (mV)     VSS (mV)
+=====================  ===========  ===========
+subscription macros    28           20
+eligibility banks      17           11
+level store            3            3
+cell rows              5            5
+=====================  ===========  ===========
+
+With each bar taken as a single cut, the subscription macros reach 41 mV.
+Together with the mesh's 6 mV over the lane tiles, the drop there is about
+34 mV on VDD against 21 mV, so the grid over the lane row must be made denser
+before sign-off. In the same network, M6 straps every 5.4 um per net bring
+the subscription macros to about 8 mV. These figures are estimates until the
+sign-off IR run, which reports the drop per net.
