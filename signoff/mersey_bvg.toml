@@ -2,10 +2,14 @@
 include = "signoff/mersey_bvg.limits.toml"
 design = "design.json"
 
+# The layout's folder; -D layout=... points a trial run at another build
+[vars]
+layout = "build/pnr"
+
 [files]
 synth = "build/synth/mersey_bvg.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
@@ -40,3 +44,47 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# APB words are aligned and CTRL holds one bit
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]", "apb_wdata[1*]", "apb_wdata[2*]", "apb_wdata[3*]", "apb_wdata[4]", "apb_wdata[5]", "apb_wdata[6]", "apb_wdata[7]", "apb_wdata[8]", "apb_wdata[9]"]
+reason = "APB addresses are word-aligned, and the only writable register, CTRL, holds one bit"
+
+# Resets: asynchronous assertion, release through two flops
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync_core.sync_first", "u_reset_sync_core.sync_second"]
+modes = ["func"]
+reason = "the core reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_reset_sync_apb.sync_first", "u_reset_sync_apb.sync_second"]
+modes = ["func"]
+reason = "the APB reset pin, asserted asynchronously and released through its synchronizer"
+
+# Control and handshake between clk and pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.scan_pause_control", "u_regs.request", "u_regs.acknowledge"]
+reason = "CTRL.scan_pause to the core, and the four-phase request and acknowledge of core-register reads"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync_core.sync_second"]
+reason = "the core's reset state, seen by the APB side to answer core-register accesses with an error"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_index"]
+to = ["u_regs.holding"]
+reason = "the register index is held while the request is high, and the holding register loads only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.holding"]
+to = ["u_regs.apb_rdata"]
+reason = "the holding register is still while the acknowledge is high, and the APB side reads it only on the synchronized acknowledge"
