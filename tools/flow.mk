@@ -67,8 +67,6 @@ two_state_run = $(1) +verilator+seed+1 $(2)
 bench_verdict = ! grep -q 'BENCH FAIL' $(1) && \
     test "$$(grep -v -e '^- ' -e '^FIGURE ' -e '^SIGNOFF ' -e '^[[:space:]]*$$' $(1) | tail -n 1)" = "BENCH PASS"
 
-# Equivalence
-EQUIV = eqcheck --threads $(THREADS)
 
 # Static timing
 STA = sta -no_init -no_splash -threads $(THREADS) -exit

@@ -64,7 +64,7 @@ if {[dict get $settings stop] eq "link"} {
 }
 
 read_sdc -read_dir /opt/signoff [dict get $settings sdc]
-synthesize -effort high
+synthesize -effort high -stages $out/stages
 
 report_results > $out/results.txt
 report_estimate -path_count 4 > $out/estimate.txt
