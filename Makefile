@@ -135,3 +135,6 @@ sim: $(SIM_DIR)/four_state.pass $(SIM_DIR)/two_state.pass
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# Own netlist checks: scan shift, four-state reset check, equivalence
+include checks.mk
