@@ -12,6 +12,9 @@ module mersey_bvg_tb;
   localparam int IDLE_CYCLES = 40;
   localparam int ERROR_STOP = 60;
   localparam longint CYCLE_LIMIT = 150000;
+  localparam int PCLK_PERIOD_PS = 10000;
+  localparam int APB_OUTPUT_DELAY_PS = 1000;
+  localparam int CORE_READ_WAIT_STATES = 5;
 
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_CTRL = 12'h004;
@@ -114,6 +117,12 @@ module mersey_bvg_tb;
   logic [423:0] offered_bundle;
   longint first_valid_cycle = -1;
 
+  bit apb_timed = 0;
+  bit apb_in_access = 0;
+  bit apb_access_write;
+  logic [11:0] apb_access_address;
+  int apb_wait_states;
+
   longint release_cycle = -1;
   bit bk_rose = 1;
   bit cu_rose = 1;
@@ -139,7 +148,7 @@ module mersey_bvg_tb;
     #(2345ps);
     forever begin
       pclk = ~pclk;
-      #(5ns);
+      #((PCLK_PERIOD_PS / 2) * 1ps);
     end
   end
 
@@ -289,6 +298,45 @@ module mersey_bvg_tb;
         sb.error("apb_ready high at a pclk edge with presetn low");
     end
   end
+
+  // APB wait states
+  // Every APB signal changes at a pclk rising edge, so the falling edge sees
+  // each cycle settled. The first access after an APB reset may meet the end
+  // of that reset, and its wait states are not checked.
+  always @(negedge pclk) begin
+    if (!presetn) begin
+      apb_timed = 0;
+      apb_in_access = 0;
+    end else if (apb_sel && !apb_enable) begin
+      apb_in_access = 1;
+      apb_access_write = apb_write;
+      apb_access_address = apb_addr;
+      apb_wait_states = 0;
+    end else if (apb_in_access && apb_ready === 1'b1) begin
+      apb_in_access = 0;
+      if (apb_timed && sb != null)
+        check_wait_states(apb_access_write, apb_access_address, apb_slverr, apb_wait_states);
+      apb_timed = 1;
+    end else if (apb_in_access && apb_enable) begin
+      apb_wait_states++;
+    end
+  end
+
+  // A clk slow enough to push the acknowledge past a pclk edge costs a core
+  // read one more wait state.
+  function automatic void check_wait_states(bit write, logic [11:0] address, logic slverr,
+                                            int waited);
+    bit core_read = !write && slverr === 1'b0 && address[11:2] >= ADDRESS_STATUS[11:2] &&
+                    address[11:2] <= ADDRESS_CREDIT_SEQ[11:2];
+    int fewest = core_read ? CORE_READ_WAIT_STATES : 1;
+    int most = fewest;
+    if (core_read && 4 * period_ps >= PCLK_PERIOD_PS)
+      most++;
+    if (waited < fewest || waited > most)
+      sb.error($sformatf("APB %0s of %h (apb_slverr %b) took %0d wait states, expected %0d%0s",
+                         write ? "write" : "read", address, slverr, waited, fewest,
+                         most > fewest ? " or one more" : ""));
+  endfunction
 
   // Waiting
   task automatic tick(int count = 1);
@@ -608,7 +656,10 @@ module mersey_bvg_tb;
   endtask
 
   // APB master
-  // An access that presetn cuts off is abandoned, and done stays low.
+  // An access that presetn cuts off is abandoned, and done stays low. The
+  // outputs change a little after the edge, as a master's flops would, because
+  // a simulator may otherwise let the block sample them at the edge that
+  // drives them.
   task automatic apb_access(bit write, logic [11:0] address, logic [31:0] wdata,
                             output logic [31:0] rdata, output bit slverr, output bit done);
     int waited = 0;
@@ -616,13 +667,15 @@ module mersey_bvg_tb;
     rdata = '0;
     slverr = 0;
     @(posedge pclk);
-    apb_sel <= 1'b1;
-    apb_enable <= 1'b0;
-    apb_write <= write;
-    apb_addr <= address;
-    apb_wdata <= wdata;
+    #(APB_OUTPUT_DELAY_PS * 1ps);
+    apb_sel = 1'b1;
+    apb_enable = 1'b0;
+    apb_write = write;
+    apb_addr = address;
+    apb_wdata = wdata;
     @(posedge pclk);
-    apb_enable <= 1'b1;
+    #(APB_OUTPUT_DELAY_PS * 1ps);
+    apb_enable = 1'b1;
     forever begin
       @(posedge pclk);
       if (!presetn)
@@ -638,9 +691,10 @@ module mersey_bvg_tb;
         break;
       end
     end
-    apb_sel <= 1'b0;
-    apb_enable <= 1'b0;
-    apb_write <= 1'b0;
+    #(APB_OUTPUT_DELAY_PS * 1ps);
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+    apb_write = 1'b0;
   endtask
 
   task automatic apb_read(logic [11:0] address, output logic [31:0] data, output bit slverr);
@@ -686,13 +740,14 @@ module mersey_bvg_tb;
   endtask
 
   // An access that presetn is expected to cut off
-  task automatic apb_abandoned_read();
+  task automatic apb_abandoned_read(logic [11:0] address);
     logic [31:0] data;
     bit slverr;
     bit done;
-    apb_access(0, ADDRESS_CHANGE_COUNT, '0, data, slverr, done);
+    apb_access(0, address, '0, data, slverr, done);
     if (done)
-      sb.note("the access before the APB reset completed before presetn fell");
+      sb.note($sformatf("the access to %h before the APB reset completed before presetn fell",
+                        address));
   endtask
 
   task automatic apb_expect_counters();
@@ -808,6 +863,7 @@ module mersey_bvg_tb;
   // Back-pressure
   task automatic test_backpressure();
     int seen;
+    longint sent;
     start_block();
     publisher = READY_HIGH;
     traffic_pairs = 8;
@@ -848,7 +904,28 @@ module mersey_bvg_tb;
     publisher = READY_RANDOM;
     ready_percent = 60;
     wait_idle();
+
+    // Mask records while a stall holds a step read
+    // A record that writes only a mask waits for its lane's slot and not for
+    // an eligibility bank, so with every slot empty one record per lane must
+    // transfer at consecutive edges, though the held read blocks one bank.
     publisher = READY_HIGH;
+    add_maker(1, 1, 2, test_random.below(64));
+    wait_scan_start();
+    wait_step(test_random.range(40, 200));
+    publisher = READY_LOW;
+    tick(4);
+    sent = cycle;
+    for (int lane = 0; lane < LANES; lane++) begin
+      int s = 8 * (2 * test_random.below(STEPS / 2) + lane % 2) + lane;
+      send_credit(1, 0, s, sb.model.mask[s] ^ 32'h2, '0);
+    end
+    tick(LANES + 4);
+    if (cu_queue.size() > 0 || sb.last_credit_cycle > sent + LANES + 1)
+      sb.error($sformatf("%0d of %0d mask records for empty slots were still waiting %0d cycles into a stall",
+                         cu_queue.size(), LANES, cycle - sent));
+    publisher = READY_HIGH;
+    wait_idle();
     strict_flush();
   endtask
 
@@ -950,6 +1027,7 @@ module mersey_bvg_tb;
                                    ADDRESS_CREDIT_SEQ};
     logic [11:0] unmapped [8] = '{12'h008, 12'h00c, 12'h028, 12'h02c, 12'h040, 12'h100, 12'h800,
                                   12'hffc};
+    logic [11:0] answered [2] = '{ADDRESS_ID, ADDRESS_CHANGE_COUNT};
     start_block();
     publisher = READY_HIGH;
 
@@ -1039,6 +1117,23 @@ module mersey_bvg_tb;
     apb_expect(ADDRESS_STATUS, 32'h1, 32'h7, 0);
     apb_expect_counters();
 
+    // APB reset while apb_ready is high
+    foreach (answered[i]) begin
+      fork
+        apb_abandoned_read(answered[i]);
+      join_none
+      @(posedge apb_ready);
+      #(test_random.range(300, 9000) * 1ps);
+      presetn = 1'b0;
+      repeat (3) @(posedge pclk);
+      #(test_random.range(300, 9700) * 1ps);
+      presetn = 1'b1;
+      repeat (2) @(posedge pclk);
+      apb_expect(ADDRESS_ID, ID_VALUE, '1, 0);
+      apb_expect(ADDRESS_CTRL, 32'h0, 32'h1, 0);
+    end
+    apb_expect_counters();
+
     // APB reset alone, in mid-traffic
     traffic_pairs = 6;
     preload_books(0, 6, 4);
@@ -1055,7 +1150,7 @@ module mersey_bvg_tb;
     seen = sb.scans_since_reset;
     accepted_before = sb.change_count;
     fork
-      apb_abandoned_read();
+      apb_abandoned_read(ADDRESS_CHANGE_COUNT);
     join_none
     @(posedge pclk);
     #(test_random.range(300, 9700) * 1ps);
@@ -1170,6 +1265,39 @@ module mersey_bvg_tb;
     stop_traffic();
     wait_idle();
 
+    // Begin for a pair whose scan start is held by a stall
+    // Pair 3 is granted at the edge that issues step 255 of the scan of pair 2,
+    // and the refusal of bundle 248 at that edge holds its scan-start read. A
+    // begin for pair 3 and a commit of pair 1 take effect inside the stall, so
+    // the held scan must still latch the old anchor of pair 3. Its first bundle
+    // comes well after the begin, which the hold margin would call a late scan.
+    anchor_begin(1, 32'd8080);
+    wait_idle();
+    running_anchor = sb.model.live_anchor[3];
+    sb.hold_margin = 0;
+    add_maker(2, 0, 5, 21);
+    wait_scan_start();
+    add_maker(3, 0, 6, 22);
+    stall_step = STEPS - 8;
+    stall_length = 20;
+    stall_armed = 1;
+    publisher = READY_PLAN;
+    while (stall_armed)
+      tick();
+    anchor_begin(3, 32'd7070);
+    anchor_commit(1);
+    add_maker(3, 0, 7, 23);
+    wait_scan_start();
+    if (sb.scan_book != 6 || sb.scan_anchor !== running_anchor)
+      sb.error($sformatf("the scan granted before the begin shows pair %0d side %0d anchor %0d, expected pair 3 side 0 anchor %0d",
+                         sb.scan_book / 2, sb.scan_book % 2, sb.scan_anchor, running_anchor));
+    wait_scan_end();
+    publisher = READY_HIGH;
+    anchor_commit(3);
+    wait_sent();
+    sb.hold_margin = 16;
+    wait_idle();
+
     // A commit without a begin, and two begins before one commit
     anchor_commit(6);
     anchor_begin(2, 32'd4040);
@@ -1198,6 +1326,32 @@ module mersey_bvg_tb;
       add_maker(0, 0, 9, maker);
     add_maker(0, 0, 40, 50);
     preload_books(1, 3, 6);
+    wait_idle();
+
+    // Best level at every level number in every lane
+    // Maker m quotes at level m alone on pair 8 bid, so the lowest maker that
+    // a subscriber holds credit with gives its best level. In each lane one
+    // subscriber per level sees every maker from that level up, so that every
+    // level above the best is eligible too, and another sees a random few.
+    for (int level = 0; level < LEVELS; level++)
+      add_maker(8, 0, level, level);
+    wait_idle();
+    for (int lane = 0; lane < LANES; lane++)
+      for (int level = 0; level < LEVELS; level++) begin
+        int s = 8 * (64 * (lane % 4) + level) + lane;
+        int t = 8 * (64 * ((lane + 2) % 4) + level) + lane;
+        logic [63:0] above = traffic_random.bits(2) << level;
+        send_credit(1, 1, s, sb.model.mask[s] | 32'h100, '1 << level);
+        send_credit(1, 1, t, sb.model.mask[t] | 32'h100, above | (64'h1 << level));
+        later.push_back(s);
+        later.push_back(t);
+      end
+    wait_sent();
+    tick(CREDIT_DELAY_MIN);
+    foreach (later[j])
+      sb.require_latest_credit(later[j]);
+    later.delete();
+    add_maker(8, 0, 0, 0);
     wait_idle();
 
     // Mask writes around the step that a scan reads
@@ -1441,6 +1595,19 @@ module mersey_bvg_tb;
       if (sb.book_scans[b] != scans_before[b] + (b == 21 ? 0 : 1))
         sb.error($sformatf("pair %0d side %0d had %0d scans, expected %0d", b / 2, b % 2,
                            sb.book_scans[b] - scans_before[b], b == 21 ? 0 : 1));
+
+    // Every maker added at every level and removed again
+    // The records go round the 16 macros so that one issues every cycle, and
+    // the anchor move keeps the pair from being scanned until the book is
+    // empty again. A bit that a remove leaves behind then shows as a level.
+    anchor_begin(13, 32'd9090);
+    for (int op = 0; op < 2; op++)
+      for (int maker = 0; maker < MAKERS; maker++)
+        for (int place = 0; place < 4; place++)
+          for (int store_macro = 0; store_macro < 16; store_macro++)
+            send_change(op == 0 ? OP_ADD : OP_REMOVE, 13, 1'b1, 4 * store_macro + place, maker, '0);
+    anchor_commit(13);
+    wait_idle();
     strict_flush();
   endtask
 
