@@ -50,6 +50,14 @@ set north_edge [expr {floor(($core_ury - $halo) / $pitch + 1e-6) * $pitch}]
 
 lassign [macro_size $store(0)] store_width store_height
 lassign [macro_size $lane_macro(0,elig0)] elig_width elig_height
+
+# Stacked macros stand one gap apart. Abutted, the clock and enable pins at
+# the top of the lower macro sit within an M4 spacing of the upper macro's
+# supply pin at its bottom edge, and the router left 29 violations there.
+# The gap is ten M4 pitches, so the macros stay on the track grid.
+set stack_gap [expr {10 * $pitch}]
+set store_step [expr {$store_height + $stack_gap}]
+set elig_step [expr {$elig_height + $stack_gap}]
 lassign [macro_size $lane_macro(0,sub)] sub_width sub_height
 set lane_width [expr {$elig_width + $lane_channel + $sub_width}]
 
@@ -58,34 +66,34 @@ set lane_width [expr {$elig_width + $lane_channel + $sub_width}]
 # macro faces them with pins west, so the lane's pins share one channel that
 # opens toward the lane logic. The channel is for routing only.
 proc place_lane {lane x edge} {
-  global lane_macro south_edge north_edge elig_width elig_height sub_height lane_channel
+  global lane_macro south_edge north_edge elig_width elig_height elig_step sub_height lane_channel
   set sub_x [expr {$x + $elig_width + $lane_channel}]
   if {$edge eq "north"} {
     set top $north_edge
     place_sram $lane_macro($lane,elig0) $x [expr {$top - $elig_height}] MY
-    place_sram $lane_macro($lane,elig1) $x [expr {$top - 2 * $elig_height}] MY
+    place_sram $lane_macro($lane,elig1) $x [expr {$top - $elig_step - $elig_height}] MY
     place_sram $lane_macro($lane,sub) $sub_x [expr {$top - $sub_height}] R0
   } else {
     set bottom $south_edge
     place_sram $lane_macro($lane,elig1) $x $bottom MY
-    place_sram $lane_macro($lane,elig0) $x [expr {$bottom + $elig_height}] MY
+    place_sram $lane_macro($lane,elig0) $x [expr {$bottom + $elig_step}] MY
     place_sram $lane_macro($lane,sub) $sub_x $bottom R0
   }
 }
 
 # Level store
 # Macro m holds levels 4m to 4m+3. The columns stand on the south edge, one
-# halo inside the core, with the macros of a column abutting.
+# halo inside the core, with the macros of a column one gap apart.
 proc place_store_column {indexes x orient} {
-  global store south_edge store_height
+  global store south_edge store_step
   set y $south_edge
   foreach index $indexes {
     place_sram $store($index) $x $y $orient
-    set y [expr {$y + $store_height}]
+    set y [expr {$y + $store_step}]
   }
 }
 
-set store_top [expr {$south_edge + 4 * $store_height}]
+set store_top [expr {$south_edge + 3 * $store_step + $store_height}]
 
 if {$floorplan_variant eq "block"} {
   # Four columns in the south-west, facing in pairs across two pin channels
@@ -133,7 +141,7 @@ if {$floorplan_variant eq "block"} {
   if {$x < $core_llx + $halo || $middle + $clock_gap / 2 + 4 * $lane_width > $core_urx - $halo} {
     error "macros: the north row needs [format %.1f [expr {8 * $lane_width + $clock_gap}]] um"
   }
-  if {$north_edge - 2 * $elig_height < $store_top + $halo + 14.0} {
+  if {$north_edge - $elig_step - $elig_height < $store_top + $halo + 14.0} {
     error "macros: no rows left between the level store and the lane row"
   }
   for {set lane 0} {$lane < 4} {incr lane} {

@@ -11,20 +11,24 @@ KIT ?= $(BUILD)/kit
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FUNC_SDC ?= constraints/mersey_bvg_func.sdc
 
-PNR_ENV = BUILD=$(BUILD) KIT=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) \
+LAYOUT_HOOKS = tools/layout_hooks.tcl
+PNR_ENV = BUILD=$(BUILD) KIT=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
   NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) FLOORPLAN_VARIANT=$(FLOORPLAN_VARIANT) \
   PLACE_DENSITY=$(PLACE_DENSITY) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 CHECK_ENV = BUILD=$(BUILD) KIT=$(KIT) LIMITS=signoff/mersey_bvg.limits.toml
 PICTURE_ENV = QT_QPA_PLATFORM=offscreen BUILD=$(BUILD) KIT=$(KIT)
 
-FLOORPLAN_SCRIPTS = flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+FLOORPLAN_SCRIPTS = flow/setup.tcl $(LAYOUT_HOOKS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
   flow/scan_swap.tcl flow/pdn.tcl flow/bumps.tcl
 
-.PHONY: floorplan place grt pictures check_floorplan test_check_floorplan
+.PHONY: floorplan place grt cts route final pictures check_floorplan test_check_floorplan check_clock test_check_clock
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 place: $(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.png
 grt: $(PNR_DIR)/3_grt.odb $(PNR_DIR)/3_grt.congestion.png
+cts: $(PNR_DIR)/4_cts.odb
+route: $(PNR_DIR)/5_route.odb
+final: $(PNR_DIR)/final.gds
 
 # The variant and density are stamped, so that changing either rebuilds
 # the layout.
@@ -35,13 +39,47 @@ $(PNR_DIR)/1_floorplan.odb: $(NETLIST) $(FUNC_SDC) $(KIT)/macros.txt $(FLOORPLAN
 	$(PNR_ENV) $(PNR) flow/floorplan.tcl > $(PNR_DIR)/1_floorplan.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/1_floorplan.log; exit 1; }
 
-$(PNR_DIR)/2_place.odb: $(PNR_DIR)/1_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
+$(PNR_DIR)/2_place.odb: $(PNR_DIR)/1_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_chains.tcl \
+  flow/vt_share.tcl flow/report.tcl
 	$(PNR_ENV) $(PNR) flow/place.tcl > $(PNR_DIR)/2_place.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/2_place.log; exit 1; }
 
 $(PNR_DIR)/3_grt.odb: $(PNR_DIR)/2_place.odb flow/grt.tcl flow/report.tcl
 	$(PNR_ENV) $(PNR) flow/grt.tcl > $(PNR_DIR)/3_grt.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/3_grt.log; exit 1; }
+
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/2_place.odb flow/cts.tcl flow/scan_chains.tcl flow/vt_share.tcl flow/report.tcl
+	$(PNR_ENV) $(PNR) flow/cts.tcl > $(PNR_DIR)/4_cts.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/4_cts.log; exit 1; }
+
+$(PNR_DIR)/5_route.odb: $(PNR_DIR)/4_cts.odb flow/route.tcl flow/vt_share.tcl flow/report.tcl
+	$(PNR_ENV) $(PNR) flow/route.tcl > $(PNR_DIR)/5_route.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/5_route.log; exit 1; }
+
+$(PNR_DIR)/final.odb: $(PNR_DIR)/5_route.odb flow/final.tcl flow/report.tcl
+	$(PNR_ENV) $(PNR) flow/final.tcl > $(PNR_DIR)/final.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/final.log; exit 1; }
+
+# GDS merge of the final DEF with the kit's cell GDS
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb flow/gds_merge.py
+	KIT=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(PNR_DIR) $(GDS_MERGE) -r flow/gds_merge.py \
+	  > $(PNR_DIR)/gds_merge.log 2>&1 || { tail -20 $(PNR_DIR)/gds_merge.log; exit 1; }
+
+# Clock tree check of the final layout, and of the check itself on the
+# tree with a limit it cannot meet
+CLOCK_CHECK_ENV = KIT=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) FUNC_SDC=$(FUNC_SDC)
+
+check_clock: $(PNR_DIR)/final.odb
+	$(CLOCK_CHECK_ENV) DEF=$(PNR_DIR)/final.def $(OPENROAD) -no_splash -exit scripts/check_clock.tcl
+
+test_check_clock: $(PNR_DIR)/4_cts.odb
+	@$(CLOCK_CHECK_ENV) DEF=$(PNR_DIR)/4_cts.def \
+	  $(OPENROAD) -no_splash -exit tests/cases/clock_check/low_limit.tcl > $(PNR_DIR)/check_clock_low.log 2>&1; \
+	if [ $$? -eq 0 ] || ! grep -q "^FAIL insertion" $(PNR_DIR)/check_clock_low.log; then \
+	  echo "test_check_clock: a tree over the lowered limit was not refused"; exit 1; \
+	fi; \
+	grep "^FAIL insertion" $(PNR_DIR)/check_clock_low.log; \
+	echo "test_check_clock: the lowered limit was refused"
 
 $(PNR_DIR)/%.png: $(PNR_DIR)/%.odb flow/picture.tcl
 	$(PICTURE_ENV) STAGE=$* $(OPENROAD) -no_splash -exit flow/picture.tcl > $(PNR_DIR)/$*.picture.log 2>&1 \
@@ -69,3 +107,19 @@ test_check_floorplan: $(PNR_DIR)/2_place.odb
 	  grep "^FAIL" $(PNR_DIR)/check_bad/$$bad.log; \
 	done
 	@echo "test_check_floorplan: both broken layouts refused"
+
+# Landing gate on the routed layout, and the gate itself on broken reports
+layout_gate: $(PNR_DIR)/final.odb
+	tclsh scripts/layout_gate.tcl $(PNR_DIR)
+
+test_layout_gate: $(PNR_DIR)/final.odb
+	tests/cases/layout_gate/break_reports.sh $(PNR_DIR) $(PNR_DIR)/gate_bad
+	@for case in "marker:FAIL router_drc" "slack:FAIL flow_setup_slack"; do \
+	  bad=$${case%%:*}; expected=$${case#*:}; \
+	  tclsh scripts/layout_gate.tcl $(PNR_DIR)/gate_bad/$$bad /dev/null > $(PNR_DIR)/gate_bad/$$bad.log 2>&1; \
+	  if [ $$? -eq 0 ] || ! grep -q "$$expected" $(PNR_DIR)/gate_bad/$$bad.log; then \
+	    echo "test_layout_gate: $$bad was not refused as expected"; exit 1; \
+	  fi; \
+	  grep "^FAIL" $(PNR_DIR)/gate_bad/$$bad.log; \
+	done
+	@echo "test_layout_gate: both broken reports refused"

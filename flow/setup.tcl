@@ -15,12 +15,29 @@ proc kit_list {name} {
 # instances a withdrawn shape fails to link.
 set kit_macros [kit_list macros.txt]
 
-# Slow corner timing views
-foreach lib [kit_list lib_SS.txt] {
-  read_liberty $lib
-}
-foreach macro $kit_macros {
-  read_liberty $kit/lib/$macro.lib
+# Timing views
+# Placement is timed at SS alone. From the clock tree on, hold is repaired
+# at FF too, so a stage that sets fast_corner loads both. The macros have
+# a typical view only, which serves both corners under the SDC's derate.
+if {[info exists fast_corner]} {
+  define_corners ss ff
+  foreach lib [kit_list lib_SS.txt] {
+    read_liberty -corner ss $lib
+  }
+  foreach lib [kit_list lib_FF.txt] {
+    read_liberty -corner ff $lib
+  }
+  foreach macro $kit_macros {
+    read_liberty -corner ss $kit/lib/$macro.lib
+    read_liberty -corner ff $kit/lib/$macro.lib
+  }
+} else {
+  foreach lib [kit_list lib_SS.txt] {
+    read_liberty $lib
+  }
+  foreach macro $kit_macros {
+    read_liberty $kit/lib/$macro.lib
+  }
 }
 
 # Layout views, or the previous stage
@@ -40,17 +57,25 @@ if {[info exists stage_input]} {
 read_sdc $::env(FUNC_SDC)
 
 # Wire values
-# Clock wires are priced as M5, where the tree will run, and not by the
-# platform's mean of all layers. The platform leaves M8 and M9 without
-# resistance, which stops IR analysis, so they take the extraction rules'
-# values.
+# Estimates follow the extraction rules, because the platform's mean
+# values read the lane cluster's wires about 70 ps short of their global
+# routes. The platform leaves M8 and M9 without resistance, which stops IR
+# analysis, so they take the extraction rules' values. Any set_wire_rc or
+# set_layer_rc after the rules would replace them.
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+source $::env(LAYOUT_HOOKS)
+estimate_by_rules $platform/rcx_patterns.rules
 
 # Cells the repairs may not pick, as in synthesis
+# Scan flops are barred in synthesis only because the swap brings them in.
+# Once they are in, the repairs may size them within LVT, which the matrix
+# and lane input registers need for their fan-out.
 set_dont_use $::env(DONT_USE_CELLS)
+if {[info exists stage_input]} {
+  unset_dont_use [get_lib_cells SDFH*_ASAP7_75t_L]
+}
 
 # Layers
 # Signals stay on M7 and below, and M8 and M9 carry only the power grid.

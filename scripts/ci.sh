@@ -30,9 +30,15 @@ step kit make kit
 step function signoff run signoff/mersey_bvg.toml -j 8 --only lock,design,bench,coverage,mutants --out "$build/signoff/ci_function"
 step withdrawn_shape make test-withdrawn
 step synthesis make synth
-step placement make place grt
+step layout make final
 step floorplan_check make check_floorplan
 step floorplan_check_refuses make test_check_floorplan
+step clock_check make check_clock
+step clock_check_refuses make test_check_clock
+step layout_gate make layout_gate
+step layout_gate_refuses make test_layout_gate
+step netlist_checks make checks
+step netlist_checks_refuse make test_checks
 step early_signoff signoff run signoff/mersey_bvg.toml --early "$build/pnr/2_place.def" --out "$build/signoff/ci_early"
 
 echo
