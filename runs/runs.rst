@@ -43,3 +43,57 @@ Slack is setup at SS with the functional constraints; hold is at FF.
      - 1,150
      - not run
      - 15,822
+   * - 03_placement_repair, no repair
+     - 80910b1
+     - placement
+     - -140.6
+     - -79.4
+     - not run
+     - not run
+     - not run
+     - 15,968
+   * - 03_placement_repair, repair
+     - 80910b1
+     - global route, no repair there
+     - -56.0
+     - -9.16
+     - not run
+     - 486
+     - not run
+     - 16,013
+   * - 03_placement_repair, rule estimates
+     - 80910b1
+     - global route, no repair there
+     - -22.9
+     - -0.58
+     - not run
+     - 538
+     - not run
+     - 16,169
+   * - 04_placement_congestion, final settings
+     - 80910b1
+     - global route, no repair there
+     - +12.3
+     - 0
+     - not run
+     - 168
+     - not run
+     - 15,959
+   * - 05_clock_tree, final settings
+     - 80910b1
+     - clock tree
+     - +1.5
+     - 0
+     - +10.1
+     - n/a
+     - not run
+     - 16,375
+   * - 06_routing
+     - b214a56
+     - GDS
+     - +9.6
+     - 0
+     - +9.7
+     - 180 over the reserve, none short
+     - 0
+     - 16,592
