@@ -1,5 +1,5 @@
 # Mersey-BVG sign-off configuration: the implementation's files and settings
-include = "signoff/mersey_bvg.limits.toml"
+include = ["signoff/mersey_bvg.limits.toml", "signoff/mersey_bvg.bumps.toml"]
 design = "design.json"
 
 # The layout's folder; -D layout=... points a trial run at another build
@@ -88,3 +88,12 @@ scheme = "qualified"
 from = ["u_regs.holding"]
 to = ["u_regs.apb_rdata"]
 reason = "the holding register is still while the acknowledge is high, and the APB side reads it only on the synchronized acknowledge"
+
+# Power: the workload run's activity, fed at the bump sites of the
+# committed bump file, which must equal the one the floorplan writes
+[power]
+workload = "test=workload"
+
+[[rebuilt]]
+committed = "signoff/mersey_bvg.bumps.toml"
+built = "$layout/power_sources.toml"
