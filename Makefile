@@ -138,3 +138,12 @@ ci:
 
 # Own netlist checks: scan shift, four-state reset check, equivalence
 include checks.mk
+
+# Whole sign-off from the committed files: the layout to GDS, the sign-off
+# command at every check, and the project's own checks of the targets that
+# it does not measure. It runs outside CI; its misses stand in
+# signoff/pending.
+.PHONY: signoff
+signoff: final
+	signoff run signoff/mersey_bvg.toml -j 4
+	$(MAKE) check_floorplan check_clock layout_gate checks

@@ -976,3 +976,11 @@ Together with the mesh's 6 mV over the lane tiles, the drop there is about
 before sign-off. In the same network, M6 straps every 5.4 um per net bring
 the subscription macros to about 8 mV. These figures are estimates until the
 sign-off IR run, which reports the drop per net.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``b214a56``. The bench covers 99.4% of its lines
+and 99.5% of its branches, the mutation bars are met, and the routed layout
+meets setup at SS and hold at FF. A later RTL change needs a reason from a
+report, a review or a failing test, and its commit names that reason.
