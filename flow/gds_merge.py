@@ -19,13 +19,13 @@ def kit_list(name):
 macros = kit_list("macros.txt")
 
 # LEF and DEF reading as the platform's technology sets it up, with every
-# LEF named by its full path, since the technology's own paths count from
-# the DEF's folder
+# LEF named by its absolute path, since relative paths count from the
+# DEF's folder and a LEF that is not found leaves a dummy cell
 technology = pya.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
-options.lefdef_config.lef_files = kit_list("lef.txt") + [
-    os.path.join(kit, "lef", macro + ".lef") for macro in macros
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in kit_list("lef.txt")] + [
+    os.path.abspath(os.path.join(kit, "lef", macro + ".lef")) for macro in macros
 ]
 # Cells come in as empty shells named as in the LEF, and the GDS below
 # fills them.
