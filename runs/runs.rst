@@ -97,3 +97,12 @@ Slack is setup at SS with the functional constraints; hold is at FF.
      - 180 over the reserve, none short
      - 0
      - 16,592
+   * - 07_first_signoff
+     - b214a56
+     - whole sign-off
+     - +5.0 (flow); sign-off slack passes
+     - 0
+     - +7.6 (flow); sign-off slack passes
+     - 84 over the reserve, none short
+     - 0 (router)
+     - 16,552

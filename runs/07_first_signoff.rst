@@ -1,0 +1,54 @@
+First whole sign-off
+====================
+
+Run: ``signoff run signoff/mersey_bvg.toml -j 3`` on the layout that
+``make final`` built from commit ``b701ad9`` (RTL frozen at ``b214a56``),
+both modes, SS, TT and FF. The run took over 70 minutes at about 112,000
+cells and 40 macros.
+
+Lines from the run, in the order they ended::
+
+    PASS  structure    7 of 7 items passed
+    PASS  crossings    8 of 8 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  coverage     3 of 3 items passed
+    FAIL  lvs          0 of 3 items passed
+            fail gds/cells: 970888 cells differ between the GDS and the database
+    PASS  bench        16 of 16 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  placement    4 of 4 items passed
+    FAIL  electrical   12 of 13 items passed
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: cu_data[116]
+    PASS  slack        48 of 48 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  macros       15 of 15 items passed
+    PASS  power        4 of 4 items passed
+    PASS  gatesim      24 of 24 items passed
+    FAIL  ir           1 of 2 items passed
+            fail drop/VSS: 4.7797 % (at most 3), 33.5 mV at g_lane[2].u_lane.u_elig0.u_macro
+
+Timing closes in every mode and corner with extracted parasitics, 5% OCV and
+10% on the SRAMs' typical-only views, so slack through the SRAMs is an
+estimate. A routing-stage run of the same flow read +7.1 ps of setup and
++9.0 ps of hold in sign-off's own timing. Gate-level simulation passes every
+bench run, the latency run included, on the synthesized and the final
+netlist, so the 15-cycle bound holds on the final netlist (11 cycles on RTL).
+
+Three misses stand in ``signoff/pending``:
+
+- LVS: the GDS merge handed KLayout the kit's LEFs by relative paths, which
+  it reads from the DEF's folder. It found none, made dummy cells, and the
+  GDS held cells of the wrong size and lost the vias. The merge now gives
+  absolute paths (commit ``df3b3ba``), and every cell resolves; LVS and DRC
+  have not been run on the new GDS.
+- One port buffer (``cu_data[116]``) was removed by timing repair. The flow
+  must keep port buffers through every repair.
+- Static drop on VSS is 4.78% at a lane's eligibility bank, against 3%; VDD
+  reads 2.88%. The estimate in the specification (about 34 mV at the
+  subscription macros) foretold it. The straps below M8 over the lane row
+  must be made denser.
+
+Not finished when this record was written: routing, DRC, clocks, the SDC
+checks and mutants of this run. The earlier runs of those checks (mutants
+and coverage, early sign-off, router DRC of the flow) passed.

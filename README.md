@@ -14,33 +14,48 @@ the current memory release withdrew the 256x64 shape.
 
 <img src="runs/img/place_split.png" width="320" alt="Placed layout, split level store">
 
-The picture is the first placement of the split floorplan (run record
+The picture is the placement of the split floorplan (run record
 `runs/02_first_placement.rst`): the level store stands in two 2 x 4 groups
 against the west and east edges with their pins toward the lanes, and the 24
 lane macros form a row along the north edge.
 
 ## Targets and results
 
-Figures name the run and the commit of the RTL they come from. The design is
-**not signed off**: no whole sign-off run exists yet, and the layout stops at
-global routing without timing repair.
+The design is **not signed off**. The first whole sign-off run (record
+`runs/07_first_signoff.rst`, layout of commit `b701ad9`, RTL frozen at
+`b214a56`) passes timing in every mode and corner, gate-level simulation,
+equivalence, crossings, placement, macros, grid and power, and misses LVS (a
+fault of the GDS merge, since mended and not yet rerun), one port buffer and
+the static drop on VSS. Those misses stand in `signoff/pending`. Figures below
+name their run; layout figures are from commit `b701ad9` unless stated.
 
-| Target | Specification | Measured | Run (RTL commit) | State |
+| Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Scan time | at most 256 cycles | 256 | bench workload (80910b1) | met on RTL |
-| Change-to-view latency | at most 15 cycles | 11 | bench latency (80910b1) | met on RTL; final netlist not run |
-| Cells | about 83,000 (ceiling 166,000) | 86,944 synthesized | 01_first_synthesis (142d3ac) | met |
-| Withdrawn 256x64 shape | no instance | refused at link | make test-withdrawn | met |
-| Core clock, setup at SS | 711 ps, WNS >= 0 | -281.9 ps at global route, no repair | 02_first_placement (bb100f5) | open |
-| Hold at FF | WNS >= 0 | not run | | open |
-| Clock insertion delay | at most 380 ps | not run (no tree yet) | | open |
-| Outline | 1.25 : 1 at 57% | 318.44 x 255.15 um, 60.7% after placement | 02_first_placement | met at placement |
-| Pin edges | as specified | check passes | make check_floorplan | met |
-| SLVT share | at most 32% of cells | 24.0% after placement | 02_first_placement | met at placement |
-| Layers | signals M1 to M7 | check passes on settings | make check_floorplan | met at placement |
-| IR drop | at most 3% per rail | not run | | open |
-| DRC, LVS | kit deck clean | not run | | open |
-| Mutants and coverage | sign-off bars | pass | signoff --only mutants,coverage (bb100f5) | met |
+| Scan time | at most 256 cycles | 256 | bench workload, sign-off bench | met |
+| Change-to-view latency | at most 15 cycles | 11 on RTL; latency run passes on the final netlist | sign-off bench and gatesim | met |
+| Cells | about 83,000 (ceiling 166,000) | 90,289 synthesized, 112,350 placed with buffers | `make synth`, final report | met |
+| Withdrawn 256x64 shape | no instance | refused at link | `make test-withdrawn` | met |
+| Setup at SS, 711 ps, 5% OCV | WNS >= 0 | +5.0 ps (flow, extracted); sign-off slack passes | 07_first_signoff | met (SRAM paths are estimates) |
+| Hold at FF | WNS >= 0 | +7.6 ps (flow); sign-off slack passes | 07_first_signoff | met |
+| Clock insertion delay | at most 380 ps | 344.4 ps latest (SRAM clock pin), spread 64.7 ps | `make check_clock` | met |
+| Outline | 1.25 : 1 at 57% | 319.41 x 255.96 um, 60.5% after placement | `make check_floorplan` | met |
+| Pin edges | as specified | 0 pins off their edge | `make check_floorplan` | met |
+| SLVT share | at most 32% of cells | 23.3% | final report | met |
+| Layers | signals M1 to M7, M8 and M9 power | no signal above M7 | `make check_floorplan` | met |
+| Router DRC | no marker | 0 | `make layout_gate` | met |
+| Scan | 16 core chains and one APB chain | 17 chains, 16,161 flops, shift passes | `make checks` | met |
+| Equivalence | final netlist equals RTL | equivalent (scan held off) | `make checks`, sign-off equiv and rtl | met |
+| IR drop | at most 3% per rail | VDD 2.88%, VSS 4.78% | 07_first_signoff | **open** |
+| Port buffers | every port buffered | `cu_data[116]` unbuffered | 07_first_signoff | **open** |
+| LVS, DRC | kit deck clean | LVS failed on the merge fault; DRC not finished | 07_first_signoff | **open** |
+| Coverage | 90% lines and branches | 99.4% lines, 99.5% branches | sign-off coverage | met |
+| Mutants | sign-off bars | 30 of 30 and 18 of 20 caught | sign-off mutants | met |
+
+Known weaknesses: two mutants of the lanes' clock enable survive, because
+they only clock idle lanes and change nothing at the ports. The bench cannot
+see a book change that no subscriber's view shows (below the fourth eligible
+level). Timing through the SRAMs rests on their typical-only views with a
+10% derate.
 
 ## Building
 
@@ -56,13 +71,19 @@ which holds every tool command and option.
 | `make kit` | the run-time kit, without the withdrawn 256x64 shape |
 | `make synth` | synthesis into `build/synth/mersey_bvg.v` |
 | `make sim` | every bench run on RTL, in the four-state and two-state simulators |
-| `make place grt` | floorplan, power grid, scan, placement and global routing |
+| `make final` | floorplan, power grid, scan, placement, clock tree, routing, fill and GDS |
+| `make checks` | scan shift, four-state and equivalence checks of the final netlist |
+| `make signoff` | the whole sign-off and the own checks, from the committed files |
 | `make check_floorplan` | the own check of outline, macros, pins, chains and layers |
 
 `make ci` runs `signoff run signoff/mersey_bvg.toml --only
 lock,design,bench,coverage,mutants`, the withdrawn-shape test, synthesis, the
-layout at full size through global routing, the floorplan check and its test
-on two broken layouts, and `signoff run --early` on the placed design.
+layout at full size through detailed routing, fill and GDS, the floorplan,
+clock and routed-layout checks with their tests on broken inputs, the scan
+shift, four-state and equivalence checks of the final netlist with their
+tests, and `signoff run --early` on the placed design. `make signoff`
+rebuilds the layout and runs the whole sign-off and the own checks; it runs
+outside CI.
 
 ## Layout of the repository
 
@@ -82,7 +103,11 @@ on two broken layouts, and `signoff run --early` on the placed design.
 
 ## Open
 
-- Timing repair, clock tree, routing, GDS and the whole sign-off run.
-- Hold at FF, insertion delay, IR drop, DRC and LVS are not measured.
-- The latency bound is measured on RTL only; the gate-level runs come with the
-  routed netlist.
+- Static drop on VSS (4.78%) over the lane macro row: the straps below M8
+  there must be made denser.
+- The port buffer that repair removed from `cu_data[116]`.
+- LVS and DRC on the GDS from the mended merge.
+- `runs/signoff.csv` for the sign-off record check.
+
+The RTL is frozen at commit `b214a56` (see the specification, section RTL
+freeze).
