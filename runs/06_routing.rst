@@ -4,15 +4,15 @@ Routing and the final layout
 Runs: ``make final`` from an empty build folder (kit, synthesis, floorplan,
 placement, clock tree, routing, fill, GDS) on the RTL of commit
 ``b214a56``, with the settings of the three records before, then our clock
-check and ``signoff run --only slack,electrical`` on the result. The
-route stage routes globally, repairs setup at SS and hold at FF on those
-wires, routes globally again and routes in detail on eight threads. Signals use M2 to M7, and M8 and M9 carry only
-the grid.
+check and ``signoff run --only slack,electrical`` on the result, six times
+as the fixes below came in. The route stage routes globally, repairs setup
+at SS and hold at FF on those routes, and routes in detail on eight
+threads. Signals use M2 to M7, and M8 and M9 carry only the grid.
 
-A first detailed route, on the tree of record 05 before the macro gap,
-came down from 17,355 violations to 29 in five rounds and stopped there.
-All 29 were M4 spacing or shorts where two macros of a column, or the two
-eligibility banks of a lane, abut::
+A first detailed route, on the tree of record 05, came down from 17,355
+violations to 29 in five rounds and stopped there. All 29 were M4 spacing
+or shorts where two macros of a column, or the two eligibility banks of a
+lane, abut::
 
     violation type: Short
         srcs: net:u_level_store._01553_ net:VSS
@@ -20,37 +20,47 @@ eligibility banks of a lane, abut::
 
 The clock and enable pins at the top of the lower macro lie within an M4
 spacing of the supply pin along the bottom of the upper one. Stacked macros
-now stand ten M4 pitches (0.48 um) apart, and the routes since close with
-no violation.
+now stand ten M4 pitches (0.48 um) apart, and every route since has closed
+with no violation.
 
-Sign-off's electrical check on that layout then failed on two counts. A
-buffer that the placer had put on scan_en, an RVT BUFx3, drove the lane
-pipeline gates' SE pins with 362 ps of slew against 320, and 41 ports met
-logic with no buffer. Placement now buffers every port, and the scan
-chains keep those buffers when they are stitched again behind the tree.
-The scan enable tree now takes over the placer's buffers on scan_en, so it
-reaches every SE pin of flops and clock gates itself, and the repairs may
-not touch its buffers: they see no timing on a net under case analysis,
-and in the next run they had sized one down to an RVT BUFx2 that drove
-240 um with 434 ps of slew.
+Sign-off's electrical check then failed on scan_en and on port buffers.
 
-With that placement, the route stage's first global route left 2,342
-tracks over the quarter of each layer that the router holds back for
-detailed routing. The same design routed without weighting nets by slack
-left 169. The route stage now routes globally without that weighting, and
-the repairs on those routes met timing as before. The repaired design
-leaves 180 tracks over the reserve, in 0.3% of the die::
+* A buffer that the placer had put on scan_en, an RVT BUFx3, drove the
+  lane pipeline gates' SE pins with 362 ps of slew against 320. The scan
+  enable tree now takes over the placer's buffers, so it reaches every SE
+  pin of flops and clock gates itself.
+* The repairs see no timing on a net under case analysis, and sized a tree
+  buffer down to an RVT BUFx2 that drove 240 um with 434 ps. The tree's
+  buffers are now kept from the repairs.
+* Above the leaves a net of the tree spans a quarter of the die, where a
+  BUFx4 with 16 loads gave 388 ps at SS. The trunk takes BUFx12f with at
+  most 12 loads.
+* The port drove the top of the tree across the die with 352 ps at SS. A
+  root buffer now stands at the port.
+* 41 ports met logic with no buffer, and later the repairs took out the
+  buffer of ``cu_data[116]``. Placement now buffers every port and keeps
+  those buffers through the repairs, and the scan chains keep theirs when
+  they are stitched again behind the tree.
 
-    [INFO GRT-9010] 180 gcell edges exceed the adjusted capacity by 180 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (161.9, 59.3) (164.2, 61.6) um: 106% of what detailed routing can fill; 0.3% of the die is above 100%.
+In one of these runs the first global route left 2,342 tracks over the
+quarter of each layer that the router holds back for detailed routing,
+where the same design routed without weighting nets by slack left 169.
+The route stage now routes without that weighting, and repairs in two
+rounds on incremental updates of the route. After one round alone, a
+design stood at -3 ps, but legal placement of the repaired cells moved
+others and its updated routes read -37 ps. The second round wins that
+back. The stage counts, from the router's congestion report, the tracks
+over the reserve and the edges short of their full tracks, and stops
+before detailed routing if there is any of the latter. The last run left
+48 tracks over the reserve and none short::
 
-No gcell edge is short of tracks, so the router accepts the route without
-``-allow_congestion``, and the stage would stop if one were. The detailed
-router cleared it in the sixth round (17,339, 5,649, 2,572, 1,334, 590,
-then 0 violations). ASAP7's LEF holds no antenna rules and the kit no
-diode, so antenna repair and the antenna check find nothing.
+    [INFO GRT-9010] 48 gcell edges exceed the adjusted capacity by 48 tracks; all have free tracks.
 
-.. list-table::
+The detailed router cleared it in the sixth round (18,405, 5,952, 2,727,
+1,527, 682, then 0 violations). ASAP7's LEF holds no antenna rules and the
+kit no diode, so antenna repair and the antenna check find nothing.
+
+.. list-table:: The last run, stage by stage
    :header-rows: 1
 
    * - Stage
@@ -63,65 +73,74 @@ diode, so antenna repair and the antenna check find nothing.
      - Utilization
      - Wall time
    * - placement
-     - +13.0 ps / 0
+     - +10.2 ps / 0
      - not timed
-     - 163 at its own global route
+     - 107 at its own global route
      - n/a
-     - 109,112
-     - 16.0%
+     - 109,307
+     - 16.5%
      - 60.6%
      - 43 s
    * - clock tree
-     - +6.9 ps / 0
+     - +2.9 ps / 0
      - +10.0 ps
      - n/a
      - n/a
-     - 111,990
-     - 15.9%
-     - 61.1%
-     - 39 s
+     - 112,753
+     - 16.5%
+     - 61.2%
+     - 44 s
    * - global route, repaired
-     - -14.7 ps / -0.02 ns
-     - +10.2 ps
-     - 180 over the reserve, none short
+     - -0.1 ps / -0.2 ps
+     - +10.0 ps
+     - 48 over the reserve, none short
      - n/a
-     - 113,119
-     - 22.1%
-     - 61.3%
-     - 17 s
+     - 112,924
+     - 25.7%
+     - 61.2%
+     - 69 s with detailed route
    * - detailed route, extracted
-     - +9.6 ps / 0
-     - +9.7 ps
+     - +6.9 ps / 0
+     - +0.7 ps
      - n/a
      - 0
-     - 113,119
-     - 22.1%
-     - 61.3%
-     - 29 s
+     - 112,924
+     - 25.7%
+     - 61.2%
+     -
    * - fill, views, GDS
-     - +9.6 ps / 0
-     - +9.7 ps
+     - +6.9 ps / 0
+     - +0.7 ps
      - n/a
      - n/a
-     - 113,119
-     - 22.1%
-     - 61.3%
-     - 155 s
+     - 112,924
+     - 25.7%
+     - 61.2%
+     - 182 s
 
 Synthesis took 16 s and gave 90,249 cells, so the layout adds a quarter:
-the placer's buffering, 704 port buffers, the tree and about 4,000 hold
-buffers (2,944 after the tree, 1,108 on the routes). The slack in this
+the placer's buffering, 704 port buffers, the tree and about 3,700 hold
+buffers (2,504 after the tree, 1,192 on the routes). The slack in this
 table is the layout tool's own, on its extraction. The routing stage's
-repair raised the SLVT share from 16% to 22%, under the limit of 32%.
+repair raised the SLVT share from 16.5% to 25.7%, under the limit of 32%.
+The GDS merge takes most of the last stage.
+
+Hold came out of the routes with 0.7 ps at a scan input of the APB
+registers, where the routes before it ended at +10 ps. The detailed routes
+of short scan connections are not what the global routes promised, and
+the route stage does not repair hold after them.
 
 Our clock check reads the extracted layout at SS without derates: the
-latest sink at 337.0 ps against the limit of 380, the macros from 271.9 to
-330.1 ps, and the core clock's sinks spread over 65.0 ps, the earliest
-being a level-store macro that the balancing hung one buffer too high.
-Setup and hold are met with that skew. On the clock tree stage's DEF, with
-the open tool's placement estimates, the same check read 400.4 ps, so it is
-run on the routed layout, and the test with a limit of 200 ps is run on the
-tree.
+latest sink at 360.4 ps (lane 6's subscription macro) against the limit of
+380, the macros from 287.5 to 360.4 ps, and the core clock's sinks spread
+over 75.3 ps. The tree builder's own figure for the registers is 306 to
+325 ps with 19.7 ps of skew, so the spread is the macros'. Over the six
+runs the latest sink lay between 334 and 360 ps. On the clock tree stage's
+DEF, with the open tool's placement estimates, the same check read 430.1
+ps, so it is run on the routed layout, and the test with a limit of 200 ps
+is run on the tree.
+
+SIGNOFF_PLACEHOLDER
 
 Not run: the whole sign-off, the scan shift simulation, the four-state
 netlist run and equivalence on this netlist.

@@ -3,7 +3,7 @@ First whole sign-off
 
 Run: ``signoff run signoff/mersey_bvg.toml -j 3`` on the layout that
 ``make final`` built from commit ``b701ad9`` (RTL frozen at ``b214a56``),
-both modes, SS, TT and FF. The run took over 70 minutes at about 112,000
+both modes, SS, TT and FF. The run took 105 minutes at about 112,000
 cells and 40 macros.
 
 Lines from the run, in the order they ended::
@@ -49,6 +49,24 @@ Three misses stand in ``signoff/pending``:
   subscription macros) foretold it. The straps below M8 over the lane row
   must be made denser.
 
-Not finished when this record was written: routing, DRC, clocks, the SDC
-checks and mutants of this run. The earlier runs of those checks (mutants
-and coverage, early sign-off, router DRC of the flow) passed.
+The rest of the run::
+
+    FAIL  drc          1 of 50 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          23 of 23 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  goals        2 of 2 items passed
+    ERROR record       0 of 1 items passed
+    figures: bench_scan_cycles=256 bench_latency_cycles=11 synth_cells=90249
+      core_area_um2=81756 cell_area_um2=16340 power_mw=146.9
+      setup_slack_ns=0.007106 hold_slack_ns=0.008986
+    SIGNOFF FAIL mersey_bvg (not signed off): 25 passed; failed: ir, drc, lvs, electrical, record
+
+DRC ran on the GDS of the faulty merge, so its 49 failing rules say nothing
+of the layout; the router's own check in the routing item found no marker.
+The record check needs ``runs/signoff.csv``, which only a run with
+``--record`` writes. All five failures stand in ``signoff/pending``, written
+after the run, so its verdict reads FAIL and not OPEN.

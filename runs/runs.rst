@@ -91,18 +91,18 @@ Slack is setup at SS with the functional constraints; hold is at FF.
    * - 06_routing
      - b214a56
      - GDS
-     - +9.6
+     - +6.9
      - 0
-     - +9.7
-     - 180 over the reserve, none short
+     - +0.7
+     - 48 over the reserve, none short
      - 0
-     - 16,592
+     - 16,573
    * - 07_first_signoff
      - b214a56
      - whole sign-off
-     - +5.0 (flow); sign-off slack passes
+     - +7.1 (sign-off)
      - 0
-     - +7.6 (flow); sign-off slack passes
+     - +9.0 (sign-off)
      - 84 over the reserve, none short
      - 0 (router)
      - 16,552

@@ -24,9 +24,10 @@ lane macros form a row along the north edge.
 The design is **not signed off**. The first whole sign-off run (record
 `runs/07_first_signoff.rst`, layout of commit `b701ad9`, RTL frozen at
 `b214a56`) passes timing in every mode and corner, gate-level simulation,
-equivalence, crossings, placement, macros, grid and power, and misses LVS (a
-fault of the GDS merge, since mended and not yet rerun), one port buffer and
-the static drop on VSS. Those misses stand in `signoff/pending`. Figures below
+equivalence, crossings, placement, macros, grid, power (146.9 mW), routing,
+clocks, the SDC checks, coverage and mutants (25 checks), and misses LVS and
+DRC (a fault of the GDS merge, since mended and not yet rerun), one port
+buffer, the static drop on VSS, and the record file. Those misses stand in `signoff/pending`. Figures below
 name their run; layout figures are from commit `b701ad9` unless stated.
 
 | Target | Specification | Measured | Run | State |
@@ -35,8 +36,8 @@ name their run; layout figures are from commit `b701ad9` unless stated.
 | Change-to-view latency | at most 15 cycles | 11 on RTL; latency run passes on the final netlist | sign-off bench and gatesim | met |
 | Cells | about 83,000 (ceiling 166,000) | 90,289 synthesized, 112,350 placed with buffers | `make synth`, final report | met |
 | Withdrawn 256x64 shape | no instance | refused at link | `make test-withdrawn` | met |
-| Setup at SS, 711 ps, 5% OCV | WNS >= 0 | +5.0 ps (flow, extracted); sign-off slack passes | 07_first_signoff | met (SRAM paths are estimates) |
-| Hold at FF | WNS >= 0 | +7.6 ps (flow); sign-off slack passes | 07_first_signoff | met |
+| Setup at SS, 711 ps, 5% OCV | WNS >= 0 | +7.1 ps in sign-off (+5.0 ps in the flow) | 07_first_signoff | met (SRAM paths are estimates) |
+| Hold at FF | WNS >= 0 | +9.0 ps in sign-off (+7.6 ps in the flow) | 07_first_signoff | met |
 | Clock insertion delay | at most 380 ps | 344.4 ps latest (SRAM clock pin), spread 64.7 ps | `make check_clock` | met |
 | Outline | 1.25 : 1 at 57% | 319.41 x 255.96 um, 60.5% after placement | `make check_floorplan` | met |
 | Pin edges | as specified | 0 pins off their edge | `make check_floorplan` | met |
@@ -47,7 +48,7 @@ name their run; layout figures are from commit `b701ad9` unless stated.
 | Equivalence | final netlist equals RTL | equivalent (scan held off) | `make checks`, sign-off equiv and rtl | met |
 | IR drop | at most 3% per rail | VDD 2.88%, VSS 4.78% | 07_first_signoff | **open** |
 | Port buffers | every port buffered | `cu_data[116]` unbuffered | 07_first_signoff | **open** |
-| LVS, DRC | kit deck clean | LVS failed on the merge fault; DRC not finished | 07_first_signoff | **open** |
+| LVS, DRC | kit deck clean | both failed on the GDS of the faulty merge; not rerun | 07_first_signoff | **open** |
 | Coverage | 90% lines and branches | 99.4% lines, 99.5% branches | sign-off coverage | met |
 | Mutants | sign-off bars | 30 of 30 and 18 of 20 caught | sign-off mutants | met |
 
