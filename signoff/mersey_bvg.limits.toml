@@ -95,3 +95,15 @@ max = 256
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 15
+
+# Outline at RTL freeze: 1.25 wide to 1 tall at 57% starting utilization
+# (core 319.41 x 255.96 um inside a 1.08 um margin, die 321.57 x 258.12 um)
+[[goal]]
+figure = "die_area_um2"
+max = 83010
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.24
+max = 1.26
