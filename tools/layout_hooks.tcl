@@ -23,3 +23,9 @@ proc extract_for_timing {} {
 proc repair_electrical {} {
   repair_design -case_ports
 }
+
+# Port buffers stay through the repairs, which otherwise take out one that
+# does not pay for its delay.
+proc keep_port_buffers {} {
+  set_opt_config -keep_port_buffers 1
+}
