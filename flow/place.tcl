@@ -38,8 +38,11 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 source [file dirname [info script]]/scan_stitch.tcl
 
 # Port buffers
-# Every port that switches gets a buffer of its own, which sign-off asks.
+# Every port that switches gets a buffer of its own, which sign-off asks,
+# and the later repairs must leave them. One run lost the buffer of
+# cu_data[116] to the repairs.
 buffer_ports
+keep_port_buffers
 
 # Electrical repair and legal placement
 # Cells are legalized and their wire length improved before the timing

@@ -12,42 +12,65 @@ source [file dirname [info script]]/report.tcl
 
 # Global route
 # A quarter of each layer's tracks is held back for the detailed router.
-# The first route only gives the repairs their wires, so it may end over
-# that reserve. Nets are routed without weighting by slack: on one tree
-# that weighting left 2,342 tracks over the reserve in place of 169, and
-# the repairs on the unweighted routes met timing all the same.
+# Nets are routed without weighting by slack: on one tree that weighting
+# left 2,342 tracks over the reserve in place of 169, and the repairs on
+# the unweighted routes met timing all the same.
 set_global_routing_layer_adjustment M2-M7 0.25
-global_route -allow_congestion -critical_nets_percentage 0
+set reserve 0.25
+global_route -allow_congestion -critical_nets_percentage 0 \
+  -congestion_report_file $pnr_dir/5_grt.congestion.rpt -verbose
 estimate_parasitics -global_routing
 
 # Repair on routed wires
+# Only the nets that the repairs change are routed again, so the other
+# nets keep the wires that the repairs were timed on. Legal placement of
+# the repaired cells moved others, and one design went from -3 ps after
+# the repair to -37 ps on its updated routes, so a second round repairs
+# what the first one's legalization cost.
+global_route -start_incremental
 repair_electrical
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin 10
 limit_slvt 0.32
 detailed_placement
-
-# Global route of the repaired design
-# The repaired design is routed afresh and without -allow_congestion, so
-# the router stops the stage if any gcell edge is left short of tracks.
-# Edges that only eat into the reserve pass, and the report counts them.
-global_route -congestion_report_file $pnr_dir/5_grt.congestion.rpt -verbose -critical_nets_percentage 0
+global_route -end_incremental
 estimate_parasitics -global_routing
 
 write_db $pnr_dir/5_grt.odb
 report_stage 5_grt
 report_hold 5_grt
-set overflow 0
+
+# Overflow
+# The router lists the gcell edges whose use passes the capacity it keeps
+# after the reserve. Edges that only eat into the reserve are counted, and
+# an edge short of its full tracks stops the stage before detailed
+# routing.
+set over_reserve 0
+set short 0
 set congestion [open $pnr_dir/5_grt.congestion.rpt]
 while {[gets $congestion line] >= 0} {
-  if {[regexp {congestion:(\d+)} $line -> tracks]} {
-    incr overflow $tracks
+  if {[regexp {capacity:(\d+) usage:(\d+) congestion:(\d+)} $line -> capacity usage tracks]} {
+    incr over_reserve $tracks
+    if {$usage > $capacity / (1.0 - $reserve)} {
+      incr short
+    }
   }
 }
 close $congestion
 set out [open $pnr_dir/5_grt.rpt a]
-puts $out "tracks over the reserve  $overflow"
+puts $out "tracks over the reserve  $over_reserve"
+puts $out "edges short of tracks    $short"
 close $out
+if {$short > 0} {
+  error "route: $short gcell edges are short of tracks after global routing"
+}
 
 # Antennas
 # The kit has no diode, so repairs may only bridge on upper metal. ASAP7's

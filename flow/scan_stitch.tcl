@@ -18,31 +18,42 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The placer's buffers on scan_en go first, so that the tree below reaches
-# every scan enable pin of flops and clock gates from the port. Left in, a
-# placer buffer of the RVT drove the lane pipeline gates' SE pins with 410
-# ps of slew against 320.
-set placer_buffers {}
-foreach pin [$scan_enable getITerms] {
-  if {[$pin isInputSignal] && [string match BUF* [[[$pin getInst] getMaster] getName]]} {
-    lappend placer_buffers [$pin getInst]
-  }
-}
-while {[llength $placer_buffers]} {
-  set buffer [lindex $placer_buffers 0]
-  set placer_buffers [lrange $placer_buffers 1 end]
-  set output [[$buffer findITerm Y] getNet]
-  foreach pin [$output getITerms] {
+# The placer's buffers and inverter pairs on scan_en go first, so that the
+# tree below reaches every scan enable pin of flops and clock gates from
+# the port. Left in, a placer buffer of the RVT drove the lane pipeline
+# gates' SE pins with 410 ps of slew against 320.
+set placer_cells {}
+set leaves {}
+set reached [list [list $scan_enable 0]]
+while {[llength $reached]} {
+  lassign [lindex $reached 0] net inverted
+  set reached [lrange $reached 1 end]
+  foreach pin [$net getITerms] {
     if {![$pin isInputSignal]} continue
-    $pin disconnect
-    $pin connect $scan_enable
-    if {[string match BUF* [[[$pin getInst] getMaster] getName]]} {
-      lappend placer_buffers [$pin getInst]
+    set inst [$pin getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master]} {
+      lappend placer_cells $inst
+      lappend reached [list [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match INV* $master]}]]
+    } elseif {$inverted} {
+      error "scan: [$inst getName] takes scan_en inverted"
+    } else {
+      lappend leaves $pin
     }
   }
-  odb::dbInst_destroy $buffer
+}
+foreach pin $leaves {
+  if {[$pin getNet] ne $scan_enable} {
+    $pin disconnect
+    $pin connect $scan_enable
+  }
+}
+foreach inst $placer_cells {
+  set output [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
 }
+puts "scan: [llength $placer_cells] placer cells taken off scan_en"
 
 # Scan enable tree
 # Loads are split by location until each group has at most 24, and each
@@ -84,7 +95,6 @@ proc buffer_tree {net leaf_master leaf_limit trunk_master trunk_limit} {
       }
     }
     if {[llength $loads] <= $limit} {
-      puts "scan: $net_name drives [llength $loads] loads"
       break
     }
     set count 0
@@ -111,6 +121,27 @@ proc buffer_tree {net leaf_master leaf_limit trunk_master trunk_limit} {
     puts "scan: scan_en tree level $level has $count buffers"
     incr level
   }
+
+  # Root buffer at the port, so that the port's own driver sees one short
+  # wire. Without it the port drove the top of the tree across the die
+  # with 352 ps of slew at SS.
+  set port [lindex [$net getBTerms] 0]
+  lassign [$port getFirstPinLocation] found port_x port_y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_master] "${net_name}_tree_root_buf"]
+  lappend buffers $buffer
+  set branch [odb::dbNet_create $block "${net_name}_tree_root"]
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      $pin disconnect
+      $pin connect $branch
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  $buffer setLocation $port_x $port_y
+  $buffer setPlacementStatus PLACED
+  puts "scan: $net_name drives one root buffer"
+
   foreach buffer $buffers {
     $buffer setDoNotTouch 1
   }

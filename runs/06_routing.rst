@@ -4,9 +4,9 @@ Routing and the final layout
 Runs: ``make final`` from an empty build folder (kit, synthesis, floorplan,
 placement, clock tree, routing, fill, GDS) on the RTL of commit
 ``b214a56``, with the settings of the three records before, then our clock
-check and ``signoff run --only slack,electrical`` on the result, six times
-as the fixes below came in. The route stage routes globally, repairs setup
-at SS and hold at FF on those routes, and routes in detail on eight
+check and ``signoff run --only slack,electrical`` on the result, seven
+times as the fixes below came in. The route stage routes globally, repairs
+setup at SS and hold at FF on those routes, and routes in detail on eight
 threads. Signals use M2 to M7, and M8 and M9 carry only the grid.
 
 A first detailed route, on the tree of record 05, came down from 17,355
@@ -27,8 +27,10 @@ Sign-off's electrical check then failed on scan_en and on port buffers.
 
 * A buffer that the placer had put on scan_en, an RVT BUFx3, drove the
   lane pipeline gates' SE pins with 362 ps of slew against 320. The scan
-  enable tree now takes over the placer's buffers, so it reaches every SE
-  pin of flops and clock gates itself.
+  enable tree now takes over the placer's buffers and inverter pairs (52
+  cells in the last run), so it reaches every SE pin of flops and clock
+  gates itself. Taking over the buffers alone had left a pair behind an
+  inverter, with 403 ps at the same pins.
 * The repairs see no timing on a net under case analysis, and sized a tree
   buffer down to an RVT BUFx2 that drove 240 um with 434 ps. The tree's
   buffers are now kept from the repairs.
@@ -52,13 +54,14 @@ others and its updated routes read -37 ps. The second round wins that
 back. The stage counts, from the router's congestion report, the tracks
 over the reserve and the edges short of their full tracks, and stops
 before detailed routing if there is any of the latter. The last run left
-48 tracks over the reserve and none short::
+121 tracks over the reserve and none short::
 
-    [INFO GRT-9010] 48 gcell edges exceed the adjusted capacity by 48 tracks; all have free tracks.
+    [INFO GRT-9010] 121 gcell edges exceed the adjusted capacity by 121 tracks; all have free tracks.
 
-The detailed router cleared it in the sixth round (18,405, 5,952, 2,727,
-1,527, 682, then 0 violations). ASAP7's LEF holds no antenna rules and the
-kit no diode, so antenna repair and the antenna check find nothing.
+The detailed router cleared it in twelve rounds (17,684, 6,219, 3,000,
+1,615, 739, 84, then one violation for five rounds, then 0). ASAP7's LEF
+holds no antenna rules and the kit no diode, so antenna repair and the
+antenna check find nothing.
 
 .. list-table:: The last run, stage by stage
    :header-rows: 1
@@ -73,74 +76,84 @@ kit no diode, so antenna repair and the antenna check find nothing.
      - Utilization
      - Wall time
    * - placement
-     - +10.2 ps / 0
+     - +13.9 ps / 0
      - not timed
-     - 107 at its own global route
+     - 173 at its own global route
      - n/a
-     - 109,307
-     - 16.5%
+     - 109,090
+     - 17.3%
      - 60.6%
      - 43 s
    * - clock tree
-     - +2.9 ps / 0
-     - +10.0 ps
+     - +7.3 ps / 0
+     - +10.1 ps
      - n/a
      - n/a
-     - 112,753
-     - 16.5%
-     - 61.2%
-     - 44 s
+     - 111,432
+     - 15.7%
+     - 61.1%
+     - 40 s
    * - global route, repaired
-     - -0.1 ps / -0.2 ps
-     - +10.0 ps
-     - 48 over the reserve, none short
+     - +10.2 ps / 0
+     - +10.1 ps
+     - 121 over the reserve, none short
      - n/a
-     - 112,924
-     - 25.7%
+     - 112,356
+     - 25.5%
      - 61.2%
-     - 69 s with detailed route
+     - 61 s with detailed route
    * - detailed route, extracted
-     - +6.9 ps / 0
-     - +0.7 ps
+     - +10.6 ps / 0
+     - +9.4 ps
      - n/a
      - 0
-     - 112,924
-     - 25.7%
+     - 112,356
+     - 25.5%
      - 61.2%
      -
    * - fill, views, GDS
-     - +6.9 ps / 0
-     - +0.7 ps
+     - +10.6 ps / 0
+     - +9.4 ps
      - n/a
      - n/a
-     - 112,924
-     - 25.7%
+     - 112,356
+     - 25.5%
      - 61.2%
-     - 182 s
+     - 151 s
 
 Synthesis took 16 s and gave 90,249 cells, so the layout adds a quarter:
-the placer's buffering, 704 port buffers, the tree and about 3,700 hold
-buffers (2,504 after the tree, 1,192 on the routes). The slack in this
+the placer's buffering, 704 port buffers, the tree and about 3,100 hold
+buffers (2,185 after the tree, 874 on the routes). The slack in this
 table is the layout tool's own, on its extraction. The routing stage's
-repair raised the SLVT share from 16.5% to 25.7%, under the limit of 32%.
+repair raised the SLVT share from 15.7% to 25.5%, under the limit of 32%.
 The GDS merge takes most of the last stage.
 
-Hold came out of the routes with 0.7 ps at a scan input of the APB
-registers, where the routes before it ended at +10 ps. The detailed routes
-of short scan connections are not what the global routes promised, and
-the route stage does not repair hold after them.
+In the sixth run hold came out of the detailed routes at +0.7 ps, at a
+scan input of the APB registers, where the global routes had promised +10
+ps. The route stage does not repair hold after detailed routing, so the
+hold margin of 10 ps is all that covers that difference.
 
 Our clock check reads the extracted layout at SS without derates: the
-latest sink at 360.4 ps (lane 6's subscription macro) against the limit of
-380, the macros from 287.5 to 360.4 ps, and the core clock's sinks spread
-over 75.3 ps. The tree builder's own figure for the registers is 306 to
-325 ps with 19.7 ps of skew, so the spread is the macros'. Over the six
-runs the latest sink lay between 334 and 360 ps. On the clock tree stage's
-DEF, with the open tool's placement estimates, the same check read 430.1
-ps, so it is run on the routed layout, and the test with a limit of 200 ps
-is run on the tree.
+latest sink at 338.7 ps (a stage A register of lane 2) against the limit
+of 380, the macros from 297.3 to 334.3 ps, and the core clock's sinks
+spread over 42.9 ps. The tree builder's own figure for the registers is
+319 to 336 ps with 17.6 ps of skew. Over the seven runs the latest sink lay
+between 334 and 360 ps. On the clock tree stage's DEF, with the open
+tool's placement estimates, the same check read 400.2 ps, so it is run on
+the routed layout, and the test with a limit of 200 ps is run on the tree.
 
-SIGNOFF_PLACEHOLDER
+Sign-off's ``--only slack,electrical`` on the last run::
 
-Not run: the whole sign-off, the scan shift simulation, the four-state
-netlist run and equivalence on this netlist.
+    FAIL  electrical   13 of 14 items passed
+            fail pending/port_buffers: nothing fails under the pending row mersey_bvg:electrical:port_buffers: remove the row
+    PASS  slack        48 of 48 items passed
+    figures: period_ns=0.711 setup_slack_ns=0.017497 hold_slack_ns=0.007946
+
+Every slew, capacitance and port buffer item passes, and the one failure is
+the pending row for the lost port buffer, which can now go. Sign-off reads
+setup at +17.5 ps and hold at +7.9 ps, against +10.6 ps and +9.4 ps in
+the layout tool.
+
+Not run: the whole sign-off, so DRC, LVS and static drop on this layout,
+the scan shift simulation, the four-state netlist run and equivalence on
+this netlist.

@@ -91,12 +91,12 @@ Slack is setup at SS with the functional constraints; hold is at FF.
    * - 06_routing
      - b214a56
      - GDS
-     - +6.9
+     - +10.6
      - 0
-     - +0.7
-     - 48 over the reserve, none short
+     - +9.4
+     - 121 over the reserve, none short
      - 0
-     - 16,573
+     - 16,548
    * - 07_first_signoff
      - b214a56
      - whole sign-off
