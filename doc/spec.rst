@@ -692,8 +692,9 @@ Core size
 ---------
 
 The outline is a rectangle 1.25 wide to 1 tall, sized for 57% utilization at
-the start because the lane broadcast is wire-bound. The first synthesis gives
-12,824 um\ :sup:`2` of cells, against the macro area below.
+the start because the lane broadcast is wire-bound. It was fixed at the RTL
+freeze from the synthesis of the frozen RTL, which gives 13,113 um\ :sup:`2` of
+cells, against the macro area below.
 
 ==================  ========  ==================  ==================
 Macro               Count     Size (um)           Area (um\ :sup:`2`)
@@ -704,14 +705,15 @@ fakeram7_256x32     8         8.36 x 42.0         2,809.0
 total               40                            33,485.0
 ==================  ========  ==================  ==================
 
-The core area is (12,824 + 33,485) / 0.57 = 81,244 um\ :sup:`2`. Its height is
-sqrt(81,244 / 1.25) = 254.9 um, which rounds up to 945 rows of 0.27 um, or
-255.15 um. The width is 81,244 / 255.15 = 318.42 um, which rounds up to whole
-0.054 um sites, or 318.44 um. Outside the macros that leaves 47,765
-um\ :sup:`2` for 12,824 um\ :sup:`2` of cells, about 27%, which is the room
+The core area is (13,113 + 33,485) / 0.57 = 81,751 um\ :sup:`2`. Its height is
+sqrt(81,751 / 1.25) = 255.7 um, which rounds up to 948 rows of 0.27 um, or
+255.96 um. The width is 81,751 / 255.96 = 319.39 um, which rounds up to 5,915
+sites of 0.054 um, or 319.41 um. Outside the macros that leaves 48,271
+um\ :sup:`2` for 13,113 um\ :sup:`2` of cells, about 27%, which is the room
 for the matrix wiring. The die adds a margin of 1.08 um (four rows) on every
-side and is 320.60 x 257.31 um. The floorplan script computes the core the
-same way from the netlist it reads, so a new synthesis resizes it.
+side and is 321.57 x 258.12 um, or 83,004 um\ :sup:`2` at an aspect of 1.246.
+The floorplan script holds the core as these whole sites and rows, so a
+repair or an ECO never moves the die.
 
 Every macro's signal pins lie on its west edge on M4, and it obstructs M1 to
 M4. Macros are placed at R0 (pins west) or MY (pins east) only, which keeps
@@ -729,29 +731,31 @@ columns at MY. Its outer column (macros 0 to 3) stands one halo inside the
 west edge, and its inner column (macros 4 to 7) stands across an 18.4 um
 channel east of it. The east group mirrors it at R0, with macros 8 to 11 in
 the inner column and 12 to 15 in the outer column one halo inside the east
-edge. In each column the
-four macros abut, from the lowest-numbered at the south edge upward, and the
-column stands one halo above the south edge.
+edge. Each column holds four macros from the lowest-numbered at the south
+edge upward, 0.48 um (ten M4 pitches) apart, and stands one halo above the
+south edge. Abutted, the clock and enable pins at the top of a lower macro
+would sit within an M4 spacing of the supply pin at the bottom of the macro
+above.
 
-Each group is 2 x 33.25 + 18.4 = 84.9 um wide and 4 x 46.8 = 187.2 um tall,
-and the lanes get the 318.44 - 2 x (2 + 84.9) = 144.6 um between them. The
-channel keeps 18.4 - 2 x 2 = 14.4 um of rows inside the halos, enough for
-taps, and holds the outer column's write-back logic. The inner column's
-write-back logic goes on the lane side.
+Each group is 2 x 33.25 + 18.4 = 84.9 um wide and 4 x 46.8 + 3 x 0.48 =
+188.64 um tall, and the lanes get the 319.41 - 2 x (2 + 84.9) = 145.6 um
+between them. The channel keeps 18.4 - 2 x 2 = 14.4 um of rows inside the
+halos, enough for taps, and holds the outer column's write-back logic. The
+inner column's write-back logic goes on the lane side.
 
 The level store must pass its 4,096 read nets toward the lanes. Over the
 macros M1 to M4 are blocked, M5 and M7 run vertically and M8 carries power, so
-M6 alone runs across them. At a 64 nm pitch, 187 um of column height gives
-187 / 0.064 = 2,922 M6 tracks before power straps. In the split, the inner
+M6 alone runs across them. At a 64 nm pitch, 188.6 um of column height gives
+188.6 / 0.064 = 2,947 M6 tracks before power straps. In the split, the inner
 column's 1,024 read nets leave from pins that already face the lanes, and
 only the outer column's 4 x 256 = 1,024 nets cross the inner column, which
-leaves 1,898 tracks for straps and other nets.
+leaves 1,923 tracks for straps and other nets.
 
 A single 4 x 4 block in the south-west corner, with its four columns facing
 in pairs across two pin channels, would have to pass all 4,096 nets over the
-block on the same 2,922 tracks. The first placement compared the two on the
-same netlist and core, through global routing without timing repair, and the
-split is the floorplan.
+block on the same 2,947 tracks. The first placement compared the two on the
+netlist of the first synthesis and its core (318.44 x 255.15 um), through
+global routing without timing repair, and the split is the floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -777,7 +781,8 @@ Lane macros
 -----------
 
 Each lane's three macros form one tile. The two eligibility banks are stacked
-with pins east (MY, 16.72 x 43.2 um), and the subscription macro faces them
+0.48 um apart with pins east (MY, 16.72 x 43.68 um), and the subscription
+macro faces them
 with pins west (R0, 8.36 x 42.0 um) across an 8 um channel. The lane's 351
 macro pins thus share one channel that opens south toward the lane logic. A
 tile is 16.72 + 8 + 8.36 = 33.08 um wide, and the tiles abut.
@@ -791,11 +796,11 @@ mouth, up to about 43 um of wire from the pins at the top of the channel.
 
 The eight tiles stand in one row along the north edge, four on each side of a
 10 um gap at the middle for the clock pin, 8 x 33.08 + 10 = 274.6 um of the
-318.44 um edge. The row is centred, 21.9 um in from each end, which leaves the
+319.41 um edge. The row is centred, 22.4 um in from each end, which leaves the
 corners above the level-store groups open for pins. It hangs one halo below
-the north edge, so its lower edge is about 255.15 - 2 - 43.2 = 209.9 um above
-the core's south edge. The level-store groups end at about 2 + 187.2 = 189.2
-um, which leaves 20.7 um between the two, 16.7 um of rows inside the halos.
+the north edge, so its lower edge is about 255.96 - 2 - 43.68 = 210.3 um above
+the core's south edge. The level-store groups end at about 2 + 188.64 = 190.6
+um, which leaves 19.6 um between the two, 15.6 um of rows inside the halos.
 
 The macros' M4 pins run east to west, so only their y positions need to match
 the M4 tracks. The tracks lie 12 nm above every whole 48 nm pitch counted from

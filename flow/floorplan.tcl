@@ -5,13 +5,17 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # Core size
-# The core holds the synthesized cells and the macros at 57% and is 1.25
-# times as wide as it is tall. Width and height are whole sites and rows.
-set utilization 0.57
-set aspect 1.25
+# The outline was fixed at the RTL freeze, so that repairs and ECOs never
+# move the die. The frozen synthesis, 46,598 um2 of cells and macros at 57%
+# starting utilization, gives a core of 5,915 sites by 948 rows, 1.25 times
+# as wide as it is tall, inside a margin of four rows.
 set site_width 0.054
 set row_height 0.270
 set core_margin 1.08
+set core_sites 5915
+set core_rows 948
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 
 set cell_area 0.0
 set macro_area 0.0
@@ -24,13 +28,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {int(ceil(sqrt($core_area / $aspect) / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, %.1f%% utilization" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_width / $core_height}]]
 
 set core_llx $core_margin
 set core_lly $core_margin
@@ -42,7 +42,6 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 
 # Macros
-set floorplan_variant $::env(FLOORPLAN_VARIANT)
 source [file dirname [info script]]/macros.tcl
 
 # Taps and row cuts

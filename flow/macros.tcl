@@ -1,4 +1,4 @@
-# Macro placement, variant "block" or "split"
+# Macro placement
 #
 # Every macro's pins sit on the left edge of its R0 view (M4), so MY turns
 # them east. Macros are found by master and by the index in their path.
@@ -65,20 +65,12 @@ set lane_width [expr {$elig_width + $lane_channel + $sub_width}]
 # The two eligibility banks are stacked with pins east, and the subscription
 # macro faces them with pins west, so the lane's pins share one channel that
 # opens toward the lane logic. The channel is for routing only.
-proc place_lane {lane x edge} {
-  global lane_macro south_edge north_edge elig_width elig_height elig_step sub_height lane_channel
+proc place_lane {lane x} {
+  global lane_macro north_edge elig_width elig_height elig_step sub_height lane_channel
   set sub_x [expr {$x + $elig_width + $lane_channel}]
-  if {$edge eq "north"} {
-    set top $north_edge
-    place_sram $lane_macro($lane,elig0) $x [expr {$top - $elig_height}] MY
-    place_sram $lane_macro($lane,elig1) $x [expr {$top - $elig_step - $elig_height}] MY
-    place_sram $lane_macro($lane,sub) $sub_x [expr {$top - $sub_height}] R0
-  } else {
-    set bottom $south_edge
-    place_sram $lane_macro($lane,elig1) $x $bottom MY
-    place_sram $lane_macro($lane,elig0) $x [expr {$bottom + $elig_step}] MY
-    place_sram $lane_macro($lane,sub) $sub_x $bottom R0
-  }
+  place_sram $lane_macro($lane,elig0) $x [expr {$north_edge - $elig_height}] MY
+  place_sram $lane_macro($lane,elig1) $x [expr {$north_edge - $elig_step - $elig_height}] MY
+  place_sram $lane_macro($lane,sub) $sub_x [expr {$north_edge - $sub_height}] R0
 }
 
 # Level store
@@ -95,60 +87,32 @@ proc place_store_column {indexes x orient} {
 
 set store_top [expr {$south_edge + 3 * $store_step + $store_height}]
 
-if {$floorplan_variant eq "block"} {
-  # Four columns in the south-west, facing in pairs across two pin channels
-  set x [expr {$core_llx + $halo}]
-  place_store_column {0 1 2 3} $x MY
-  set x [expr {$x + $store_width + $store_channel}]
-  place_store_column {4 5 6 7} $x R0
-  set x [expr {$x + $store_width}]
-  place_store_column {8 9 10 11} $x MY
-  set x [expr {$x + $store_width + $store_channel}]
-  place_store_column {12 13 14 15} $x R0
-  set store_east [expr {$x + $store_width + $halo}]
+# Two columns of the level store on each side of the lanes, all pins
+# facing the lanes
+set x [expr {$core_llx + $halo}]
+place_store_column {0 1 2 3} $x MY
+set x [expr {$x + $store_width + $store_channel}]
+place_store_column {4 5 6 7} $x MY
+set x [expr {$core_urx - $halo - $store_width}]
+place_store_column {12 13 14 15} $x R0
+set x [expr {$x - $store_channel - $store_width}]
+place_store_column {8 9 10 11} $x R0
 
-  # Lane macros in rows on the north and south edges of the east part,
-  # flush with the east edge so the view pins keep the middle of that edge.
-  set row_width [expr {4 * $lane_width}]
-  set x [expr {$core_urx - $halo - $row_width}]
-  if {$x < $store_east + $halo} {
-    error "macros: lane rows need [format %.1f $row_width] um east of the level store"
-  }
-  for {set lane 0} {$lane < 4} {incr lane} {
-    place_lane $lane [expr {$x + $lane * $lane_width}] north
-    place_lane [expr {$lane + 4}] [expr {$x + $lane * $lane_width}] south
-  }
-
-} elseif {$floorplan_variant eq "split"} {
-  # Two columns of the level store on each side of the lanes, all pins
-  # facing the lanes
-  set x [expr {$core_llx + $halo}]
-  place_store_column {0 1 2 3} $x MY
-  set x [expr {$x + $store_width + $store_channel}]
-  place_store_column {4 5 6 7} $x MY
-  set x [expr {$core_urx - $halo - $store_width}]
-  place_store_column {12 13 14 15} $x R0
-  set x [expr {$x - $store_channel - $store_width}]
-  place_store_column {8 9 10 11} $x R0
-
-  # Lane macros in one row on the north edge, split at the middle to leave
-  # the clock pin a gap. The row is centred, which leaves the corners above
-  # the level store open for the book-change, credit and view pins. Those
-  # pins must not sit beside the level store, whose crossing nets fill M6.
-  set clock_gap 10.0
-  set middle [expr {($core_llx + $core_urx) / 2}]
-  set x [expr {$middle - $clock_gap / 2 - 4 * $lane_width}]
-  if {$x < $core_llx + $halo || $middle + $clock_gap / 2 + 4 * $lane_width > $core_urx - $halo} {
-    error "macros: the north row needs [format %.1f [expr {8 * $lane_width + $clock_gap}]] um"
-  }
-  if {$north_edge - $elig_step - $elig_height < $store_top + $halo + 14.0} {
-    error "macros: no rows left between the level store and the lane row"
-  }
-  for {set lane 0} {$lane < 4} {incr lane} {
-    place_lane $lane [expr {$x + $lane * $lane_width}] north
-    place_lane [expr {$lane + 4}] [expr {$middle + $clock_gap / 2 + $lane * $lane_width}] north
-  }
-
-} else {
-  error "macros: unknown floorplan variant '$floorplan_variant'"
+# Lane macros in one row on the north edge, split at the middle to leave
+# the clock pin a gap. The row is centred, which leaves the corners above
+# the level store open for the book-change, credit and view pins. Those
+# pins must not sit beside the level store, whose crossing nets fill M6.
+set clock_gap 10.0
+set middle [expr {($core_llx + $core_urx) / 2}]
+set x [expr {$middle - $clock_gap / 2 - 4 * $lane_width}]
+if {$x < $core_llx + $halo || $middle + $clock_gap / 2 + 4 * $lane_width > $core_urx - $halo} {
+  error "macros: the north row needs [format %.1f [expr {8 * $lane_width + $clock_gap}]] um"
 }
+if {$north_edge - $elig_step - $elig_height < $store_top + $halo + 14.0} {
+  error "macros: no rows left between the level store and the lane row"
+}
+for {set lane 0} {$lane < 4} {incr lane} {
+  place_lane $lane [expr {$x + $lane * $lane_width}]
+  place_lane [expr {$lane + 4}] [expr {$middle + $clock_gap / 2 + $lane * $lane_width}]
+}
+

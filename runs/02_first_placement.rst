@@ -60,3 +60,7 @@ write data reached the sixteen eligibility macros at -169 ps behind an AND
 with the store clear, which the same commit removes.
 
 Not run: timing repair, clock tree, hold, routing.
+
+The block variant stayed in the flow as a setting (``FLOORPLAN_VARIANT``) up
+to commit ``1e9254e`` and was then removed, so the figures above can be
+remade only from that commit.
