@@ -34,8 +34,8 @@ foreach net {VDD VSS} shift {0.0 0.5} {
   set points {}
   set columns [expr {int(floor($core_width / $bump_pitch))}]
   set rows [expr {int(floor($core_height / $bump_pitch))}]
-  set x_start [expr {$core_llx + ($core_width - ($columns - 1) * $bump_pitch) / 2 - $shift * $bump_pitch / 2}]
-  set y_start [expr {$core_lly + ($core_height - ($rows - 1) * $bump_pitch) / 2 - $shift * $bump_pitch / 2}]
+  set x_start [expr {$core_llx + ($core_width - ($columns - 1) * $bump_pitch) / 2 - $shift * $bump_pitch}]
+  set y_start [expr {$core_lly + ($core_height - ($rows - 1) * $bump_pitch) / 2 - $shift * $bump_pitch}]
   for {set i 0} {$i < $columns + ($shift > 0)} {incr i} {
     set x [expr {$x_start + $i * $bump_pitch}]
     if {$x < $core_llx || $x > $core_urx} continue
