@@ -48,6 +48,21 @@ if empty:
     print("gds_merge: cells without GDS: " + " ".join(sorted(empty)[:10]))
     sys.exit(1)
 
+# The SRAM shells hold the LEF's pin shapes, and some signal pins there lie
+# 24 nm from a supply pin, under the M4 spacing rule. Only their labels and
+# outline are kept, as for any macro whose GDS the kit lacks.
+boundary = layout.find_layer(235, 0)
+for name in macros:
+    cell = layout.cell(name)
+    if cell is None:
+        continue
+    for layer in layout.layer_indexes():
+        if layer == boundary:
+            continue
+        shapes = cell.shapes(layer)
+        for shape in list(shapes.each(pya.Shapes.SAll & ~pya.Shapes.STexts)):
+            shapes.erase(shape)
+
 for index in list(layout.each_top_cell()):
     if index != top.cell_index():
         layout.delete_cell_rec(index)
