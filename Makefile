@@ -141,9 +141,16 @@ include checks.mk
 
 # Whole sign-off from the committed files: the layout to GDS, the sign-off
 # command at every check, and the project's own checks of the targets that
-# it does not measure. It runs outside CI; its misses stand in
+# it does not measure. The run's figures go to runs/signoff.csv, which is
+# committed. The own checks run even when the command fails, and the target
+# fails if either does. It runs outside CI; its misses stand in
 # signoff/pending.
+# Three jobs keep the run near 27 GB, under the machine's 47 GB.
+SIGNOFF_JOBS ?= 3
+
 .PHONY: signoff
 signoff: final
-	signoff run signoff/mersey_bvg.toml -j 4
-	$(MAKE) check_floorplan check_clock layout_gate checks
+	status=0; \
+	signoff run signoff/mersey_bvg.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) -k check_floorplan check_clock check_vt layout_gate checks || status=1; \
+	exit $$status

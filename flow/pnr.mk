@@ -3,7 +3,6 @@
 # Included by the top Makefile after the tool settings, which give PNR (the
 # layout tool with its thread count) and OPENROAD (for pictures and checks).
 
-FLOORPLAN_VARIANT ?= split
 PLACE_DENSITY ?= 0.6
 PNR_DIR = $(BUILD)/pnr
 NETLIST ?= $(BUILD)/synth/mersey_bvg.v
@@ -13,7 +12,7 @@ FUNC_SDC ?= constraints/mersey_bvg_func.sdc
 
 LAYOUT_HOOKS = tools/layout_hooks.tcl
 PNR_ENV = BUILD=$(BUILD) KIT=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
-  NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) FLOORPLAN_VARIANT=$(FLOORPLAN_VARIANT) \
+  NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) \
   PLACE_DENSITY=$(PLACE_DENSITY) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 CHECK_ENV = BUILD=$(BUILD) KIT=$(KIT) LIMITS=signoff/mersey_bvg.limits.toml
 PICTURE_ENV = QT_QPA_PLATFORM=offscreen BUILD=$(BUILD) KIT=$(KIT)
@@ -21,7 +20,7 @@ PICTURE_ENV = QT_QPA_PLATFORM=offscreen BUILD=$(BUILD) KIT=$(KIT)
 FLOORPLAN_SCRIPTS = flow/setup.tcl $(LAYOUT_HOOKS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
   flow/scan_swap.tcl flow/pdn.tcl flow/bumps.tcl
 
-.PHONY: floorplan place grt cts route final pictures check_floorplan test_check_floorplan check_clock test_check_clock
+.PHONY: floorplan place grt cts route final pictures check_floorplan test_check_floorplan check_clock test_check_clock check_vt test_check_vt
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 place: $(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.png
@@ -30,10 +29,10 @@ cts: $(PNR_DIR)/4_cts.odb
 route: $(PNR_DIR)/5_route.odb
 final: $(PNR_DIR)/final.gds
 
-# The variant and density are stamped, so that changing either rebuilds
-# the layout.
+# The placement density is stamped, so that changing it rebuilds the
+# layout.
 $(PNR_DIR)/settings.stamp: FORCE | $(PNR_DIR)/
-	@$(call content_stamp,,variant=$(FLOORPLAN_VARIANT) density=$(PLACE_DENSITY))
+	@$(call content_stamp,,density=$(PLACE_DENSITY))
 
 $(PNR_DIR)/1_floorplan.odb: $(NETLIST) $(FUNC_SDC) $(KIT)/macros.txt $(FLOORPLAN_SCRIPTS) $(PNR_DIR)/settings.stamp
 	$(PNR_ENV) $(PNR) flow/floorplan.tcl > $(PNR_DIR)/1_floorplan.log 2>&1 \
@@ -123,3 +122,20 @@ test_layout_gate: $(PNR_DIR)/final.odb
 	  grep "^FAIL" $(PNR_DIR)/gate_bad/$$bad.log; \
 	done
 	@echo "test_layout_gate: both broken reports refused"
+
+# SLVT share of the routed netlist, and of the check itself on a copy in
+# which every LVT cell is swapped for its SLVT twin
+SLVT_LIMIT_PCT = 32
+
+check_vt: $(PNR_DIR)/final.odb
+	$(PYTHON) scripts/check_vt.py $(PNR_DIR)/final.v --limit-pct $(SLVT_LIMIT_PCT)
+
+test_check_vt: $(PNR_DIR)/final.odb
+	@mkdir -p $(PNR_DIR)/vt_bad
+	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(PNR_DIR)/final.v > $(PNR_DIR)/vt_bad/final.v
+	@if $(PYTHON) scripts/check_vt.py $(PNR_DIR)/vt_bad/final.v --limit-pct $(SLVT_LIMIT_PCT) \
+	    > $(PNR_DIR)/vt_bad/check.log 2>&1 || ! grep -q "^FAIL vt" $(PNR_DIR)/vt_bad/check.log; then \
+	  echo "test_check_vt: the SLVT-heavy netlist was not refused"; exit 1; \
+	fi
+	@cat $(PNR_DIR)/vt_bad/check.log
+	@echo "test_check_vt: the SLVT-heavy netlist was refused"
