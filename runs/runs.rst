@@ -106,3 +106,12 @@ Slack is setup at SS with the functional constraints; hold is at FF.
      - 84 over the reserve, none short
      - 0 (router)
      - 16,552
+   * - 08_drawn_checks_and_drop
+     - b214a56
+     - drc, lvs, electrical, ir on GDS
+     - +10.6 (flow)
+     - 0
+     - +9.4 (flow)
+     - 121 over the reserve, none short
+     - 44 M4.S.2 in 172 windows
+     - 16,548
