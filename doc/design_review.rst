@@ -296,3 +296,18 @@ to the documents.
      - It is one position, on M5 2.0 um west of ``clk``. The flow still lets
        the pin placer choose within the range and must place it there.
      - The layout runs.
+   * - B12
+     - The lane pipeline's clock gate was given as enabled by "``~stall`` and
+       work in the lane", which did not say at which edges an idle lane's
+       clock must stop. Two sign-off mutants that enable it at every
+       advancing edge survive, because the extra loads reach no port.
+     - low
+     - None in the RTL, which enables the pipeline at an advancing edge when
+       a step issues or an earlier step is still in the lane. The
+       specification now states that rule. The bench sees only the ports,
+       and with the mutant applied by hand to a scratch copy every output
+       port matched bit for bit in all 12 runs in both simulators, so no
+       bench check can catch it. An own assertion on the lane's clock enable
+       in an RTL simulation outside the bench would; it is not written yet.
+     - Sign-off mutants, 18 of 20 control mutants caught (the two survivors
+       left undecided by sign-off's proof).

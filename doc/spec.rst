@@ -526,6 +526,13 @@ with its test enable on ``scan_en``. There are 132 of them.
      - 1
      - an APB response, or the APB reset
 
+A lane's pipeline clock runs at an advancing edge only when a step issues
+at that edge or an earlier step is still in the lane's read, input, stage A
+or stage B registers, and it is stopped at every other edge. A single scan
+therefore clocks each lane's pipeline at 260 advancing edges, and each
+further back-to-back scan adds 256. An idle lane's extra edges would change
+no port, since the merge loads lane results only with their valid bit.
+
 Timing exceptions
 -----------------
 
