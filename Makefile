@@ -130,6 +130,7 @@ sim: $(SIM_DIR)/four_state.pass $(SIM_DIR)/two_state.pass
 
 # Floorplan, placement, clock tree and routing
 -include flow/pnr.mk
+-include flow/handoff.mk
 
 # Landing checks, as continuous integration runs them
 .PHONY: ci

@@ -2,138 +2,312 @@
 Mersey-BVG integration notes
 ============================
 
-Mersey-BVG is handed over as a flat hard block, ``mersey_bvg``, of about
-87,000 cells and 40 SRAM macros on ASAP7, with a die of 320.60 x 257.31 um.
-The market-data ASIC carries four of them, one per shard of 32 pairs, each
-between the feed normalizer and credit engine on its west side and the
-publisher on its east side. Its function, floorplan and budgets are in
-*Mersey-BVG specification*, and its ports and registers in *Mersey-BVG
-interface*. Sizes quoted from the specification are estimates until the run
-records in runs/ replace them.
+Mersey-BVG is handed over as a flat hard block, ``mersey_bvg``, on ASAP7. It
+holds about 112,000 cells and 40 SRAM macros, runs its core at 711 ps and is
+timed at SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C). The market-data ASIC
+carries four of them, one per shard of 32 pairs, each with the feed normalizer
+and credit engine on its west side and the publisher on its east side. Its
+function is given in *Mersey-BVG specification* and its ports, records and
+registers in *Mersey-BVG interface*.
 
-What is handed over
-===================
+Figures below come from the routed database of commit ``1e9254e`` and are
+marked so. The layout flow has changed since that commit (outline, macro
+placement and bump array), so each figure must be taken again from the
+database that is handed over, with ``make handoff``. The integrator fills in
+the final figures.
 
-The Makefile is to build every item below from a clean checkout and the
-installed tools. So far the layout flow runs through global routing, and only
-the constraints and the kit set-up script exist. The routed views are not
-built yet.
+Views and how to build them
+===========================
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
+``make handoff`` writes every view into ``build/handoff`` from the routed
+database of the layout flow (``PNR_DIR``, by default ``build/pnr``), and
+``make handoff_checks`` checks them. A finished layout in another folder is
+handed over without rebuilding it by naming that folder and marking its
+database as up to date::
 
-   * - Item
-     - Contents
-   * - GDS
-     - the routed block, merged with the cells and the SRAM macros
-   * - Netlist
-     - the routed, scan-inserted Verilog netlist, with the chains stitched
-   * - Constraints
-     - one SDC per mode, ``func`` and ``shift``, arranged by clock and
-       interface
-   * - Timing abstract
-     - one Liberty per corner, SS (0.63 V, 100 C) and FF (0.77 V, 0 C),
-       made from the routed block with its own constraints, less the port
-       driver settings
-   * - LEF
-     - the block's outline, pins and obstructions
-   * - SPEF
-     - the parasitics extracted from the routed block
-   * - Kit set-up script
-     - builds the run-time macro list from the installed kit, without the
-       withdrawn 256x64 shape
+    make handoff handoff_checks PNR_DIR=/path/pnr \
+        -o /path/pnr/final.odb -o /path/pnr/final.gds
+
+==============================  ===============================================
+File                            Contents
+==============================  ===============================================
+``mersey_bvg.gds``              the merged and filled GDS, the same bytes that
+                                sign-off judged
+``mersey_bvg.lef``              abstract: outline, every pin with its layer and
+                                shape, M9 supply pins, obstructions by layer
+``mersey_bvg_ss.lib``,          timing abstract per corner, one Liberty cell
+``_tt.lib``, ``_ff.lib``        with port checks, clock-to-output arcs, clock
+                                tree delays and pin loads
+``mersey_bvg_ss.spef``,         extracted parasitics of the routed block per
+``_tt.spef``, ``_ff.spef``      corner
+``mersey_bvg.v``                scan-inserted netlist, without taps and fill
+``mersey_bvg.phys.v``           the same netlist with every physical cell and
+                                the supply connections
+``sdc/mersey_bvg_func.sdc``,    the constraints by mode, as committed
+``sdc/mersey_bvg_shift.sdc``
+``mersey_bvg.constraints.rst``  modes, case values, measured clock insertion
+                                delay per corner and the port delays as written
+``mersey_bvg.scan.txt``         chains, lengths, ports, clocks, inversions, test
+                                settings and the order of the flops
+==============================  ===============================================
+
+Each corner's timing abstract and SPEF are written in a timing session of
+their own. With several corners loaded in one session, the fast view takes
+the slow corner's delays. The abstract is made from a copy of the functional
+SDC without its ``set_driving_cell`` line, because a driving cell would be
+counted into every arc. The kit has one set of extraction rules, so the three
+SPEF files hold the same values.
+
+Checks of the views
+-------------------
+
+No check below repeats what sign-off judges. Each one is seen to fail on a
+broken copy of its view in ``make test_handoff_checks``, which makes those
+copies from the real views (the generators are in ``tests/cases/handoff_*``).
+
+============  ==========================================  =====================
+View          Check                                       Broken copy refused
+============  ==========================================  =====================
+GDS, SDC      byte for byte equal to their sources        an SDC with one
+                                                          budget changed
+LEF           every port of the DEF present with the      a pin moved to the
+              same direction, layer, shapes and edge,     east edge, a pin
+              the outline equal to the die, every layer   removed
+              with wires obstructed
+Liberty       setup and hold at every timed input and     a setup value 10 ps
+              clock-to-output at every output against     off, an output
+              the block's own timing with the same SPEF,  without arcs
+              at each corner
+Netlist       equivalence with the RTL (the check of the  an output inverted,
+              netlist checks, scan held off), and the     a cell left out of
+              physical netlist holding the same cells     the physical netlist
+              and nets
+SPEF          read back with every driver that has a      a net left out
+              load annotated
+Scan          the chains traced again in the layout's     a chain one flop
+              own netlist, the test settings against the  short
+              SDC
+============  ==========================================  =====================
+
+The Liberty check compares setup and hold within 2 ps, and finds them within
+0.01 ps at all three corners. Clock-to-output is held to 15 ps, because at
+some outputs the abstract reads earlier than the block. On the routed database
+of commit ``1e9254e`` the largest gap was 13.6 ps at SS (``vw_data[251]``),
+8.4 ps at TT and 5.8 ps at FF, and its cause has not been found. Until it is,
+the chip should allow that much extra delay on the block's outputs for setup.
+
+Two drivers (``_08177_/CON`` in lane 1 and ``_09091_/CON`` in lane 4) have
+no parasitics because their nets reach no load and carry no wire. The SPEF
+check lists them and passes them.
+
+How to read the timing abstract
+-------------------------------
+
+The abstract leaves clock uncertainty to the chip. Its setup and hold values
+include the block's on-chip variation derates (5%, and 10% on the SRAMs),
+while its clock-to-output delays are underated, so the chip's own derate
+applies to them as to any cell. The SDC bounds ``rst_n``, ``presetn`` and
+``scan_in`` with ``set_max_delay 711`` in functional mode, but the abstract
+times them by their register checks (recovery for the resets) and carries no
+such bound. The 34 inputs that the block does not time have no arcs. They are
+``scan_en``, held by case analysis, and the unread APB bits ``apb_addr[1:0]``
+and ``apb_wdata[31:1]``.
+
+Paths through the SRAMs rest on the kit's typical-only Liberty views under a
+10% derate, so every figure that passes an SRAM is an estimate. Every view
+says so in its header.
+
+Pins
+====
+
+The die is 321.57 x 258.12 um (routed database of commit ``1e9254e``). Signal
+pins are 24 nm wide and lie on the die edge. Positions are along the edge from
+the south-west corner, in um, and come from the LEF abstract of that
+database.
+
+=========  ============================================  =======  ============  ==========
+Edge       Pins                                          Count    From, to      Layers
+=========  ============================================  =======  ============  ==========
+west       ``bk_valid``, ``bk_data``, ``bk_ready``       66       193.8, 199.7  M4, M6
+west       ``cu_valid``, ``cu_data``, ``cu_ready``       130      196.1, 238.9  M4, M6
+east       ``vw_valid``, ``vw_data``, ``vw_ready``       426      193.8, 233.2  M4, M6
+north      ``rst_n``                                     1        157.84        M5
+north      ``clk``                                       1        160.76        M5
+south      ``pclk``, ``presetn``, ``apb_*``              81       90.0, 229.7   M5, M7
+south      ``scan_en``                                   1        141.97        M7
+south      ``scan_in``, ``scan_out``                     34       229.8, 231.6  M5, M7
+=========  ============================================  =======  ============  ==========
+
+The west and east pins sit above the level store, which fills M6 along the
+rest of those edges with its crossing nets. ``apb_wdata`` runs from the APB
+group at the west end of the south stretch to the scan group at its east end.
+The chip routes no signals over the block, and the LEF obstructs M1 to M9 over
+the whole die.
 
 Clocks
 ======
 
-``clk`` (711 ps) enters at the middle of the north edge and feeds one tree
-inside the block. That tree is part of the chip's shared tree with the
-normalizer and the publisher, so its insertion delay at SS is capped at 380 ps
-from the pin to every flop and macro clock pin. The Liberty abstracts carry
-the block's insertion delay, for the chip to balance the normalizer and
-publisher against. ``pclk`` (10 ns) enters on the south edge and is
-asynchronous to ``clk``, with every crossing synchronized inside the block. In
-shift mode both clocks run at 10 ns.
+``clk`` (711 ps) enters at the middle of the north edge, through the 10 um
+gap in the lane macro row, and feeds one tree inside the block. That tree is
+part of the chip's shared tree with the normalizer and the publisher, and the
+specification caps its insertion delay at SS at 380 ps. ``pclk`` (10 ns)
+enters on the south edge and is asynchronous to ``clk``, with every crossing
+synchronized inside the block. In shift mode both clocks run at 10 ns.
 
-Ports
-=====
+The insertion delay below runs from the clock pin to the clock pins of the
+flops and SRAMs, without derates and with extracted parasitics, on the routed
+database of commit ``1e9254e``. ``make handoff`` writes the same table for
+each corner into ``mersey_bvg.constraints.rst``, and the abstract carries the
+latency as its clock tree arcs.
 
-The port budgets, edges and widths are listed in *Mersey-BVG interface*,
-section Ports. The normalizer, the credit engine and the publisher must meet
-them at the block's pins. Every port is timed against a ``BUFx2_ASAP7_75t_R``
-driver and a 10 fF load. Note that ``vw_ready`` is used before any register,
-so its budget is a hard limit on the publisher, and that the publisher may
-wait for ``vw_valid`` before raising ``vw_ready``. Book changes and credit
-updates use the north end of the west edge and views the north end of the
-east edge, above the level store on both sides, and APB and scan use the
-middle of the south edge. ``clk`` and ``rst_n`` are at the middle of the
-north edge. The exact stretches are in *Mersey-BVG specification*, section
-Pins. The chip routes no signals over the block, because M8 and M9 carry its
-power mesh.
+======  =====  ============  ==============  ============
+Corner  Clock  Sinks         Earliest (ps)   Latest (ps)
+======  =====  ============  ==============  ============
+SS      clk    16,156 flops  251.9           313.7
+SS      clk    40 SRAMs      260.2           308.5
+SS      pclk   61 flops      142.2           150.3
+TT      clk    16,156 flops  191.3           239.8
+FF      clk    16,156 flops  155.6           200.6
+======  =====  ============  ==============  ============
+
+Port budgets
+============
+
+Budgets count from the mean clock arrival at the block's registers, not from
+the clock pin, so the chip meets them at the pin against its own clock edge
+plus the block's mean insertion delay. An input budget is the latest arrival
+after the edge, and an output budget is the time before the next edge that the
+receiver needs. Every port is timed against a ``BUFx2_ASAP7_75t_R`` driver and
+a 10 fF load, and every hold budget is 0.
+
+==================================  ===================  ==========  ==========
+Ports                               Clock                Functional  Shift
+==================================  ===================  ==========  ==========
+``bk_valid``, ``bk_data`` in        ``clk``              285 ps      711 ps
+``cu_valid``, ``cu_data`` in        ``clk``              355 ps      711 ps
+``vw_ready`` in                     ``clk``              355 ps      711 ps
+``bk_ready``, ``cu_ready`` out      ``clk``              320 ps      711 ps
+``vw_valid``, ``vw_data`` out       ``clk``              320 ps      711 ps
+``apb_*`` in and out                ``pclk``             4.5 ns      711 ps
+``scan_in``, ``scan_out`` 0 to 15   ``clk``              711 ps      4.5 ns
+``scan_in``, ``scan_out`` 16        ``pclk``             711 ps      4.5 ns
+``rst_n``, ``presetn``              asynchronous         711 ps      held at 1
+``scan_en``                         none                 held at 0   held at 1
+==================================  ===================  ==========  ==========
+
+A figure of 711 ps is a ``set_max_delay -ignore_clock_latency`` bound, with
+no hold check, on a port that carries nothing the mode uses. Note that
+``vw_ready`` is used before any register, so its budget is a hard limit on the
+publisher, and that the publisher may wait for ``vw_valid`` before raising
+``vw_ready``.
 
 Resets
 ======
 
 ``rst_n`` and ``presetn`` may be asserted and released in any order and at any
-time, because each is asserted asynchronously and released through its own
-synchronizer inside the block. After ``rst_n`` rises the block clears all
-three stores, which takes 256 cycles (182 ns), and ``bk_ready`` and
-``cu_ready`` stay low until the clear has finished. A core reset clears the
-books, the credit state and the anchors, and the feed normalizer and the
-credit engine must replay their state after one. The view of every subscriber
-is marked not valid until its mask has been written again. An APB reset alone
-returns ``CTRL`` to 0 and leaves the core running.
+time. Each is asserted asynchronously and released through its own
+synchronizer inside the block, two flops with asynchronous set and reset.
+``bk_ready``, ``cu_ready``, ``vw_valid`` and ``apb_ready`` fall as soon as
+their domain's reset pin falls.
 
-Scan
-====
-
-The block has 17 chains, one clock domain to a chain.
-
-===============  ===========  ===================================
-Chain            Clock        Length
-===============  ===========  ===================================
-0 to 15          ``clk``      about 1,006 flops each, within one
-16               ``pclk``     54 flops
-===============  ===========  ===================================
-
-Every stage of a chain inverts, because the scan flop has only a QN output,
-and the test program must allow for it. ``scan_en`` selects the scan input of
-every scan flop and enables every clock gate. The test program must hold
-``rst_n`` and ``presetn`` high during shift. The asynchronous-reset flops (the
-reset synchronizers, ``bk_ready``, ``cu_ready``, ``vw_valid`` and
-``apb_ready``) and the synchronizer flops are not on any chain. The SRAMs are
-not tested by scan, and shift destroys their contents, so a core reset must
-follow a test to run the clear. The chain lengths and the order of the flops
-in each chain are taken from the stitched netlist and handed over with it.
+After ``rst_n`` rises the block clears all three stores, which takes 256
+cycles. ``bk_ready`` and ``cu_ready`` rise at the 259th ``clk`` edge with
+``rst_n`` high, so the first transfer can complete at the 260th. A core reset
+clears the books, the credit state and the anchors, and the feed normalizer
+and the credit engine must replay their state after one. The view of every
+subscriber is marked not valid until its mask has been written again. An APB
+reset alone returns ``CTRL`` to 0 and leaves the core running.
 
 Power
 =====
 
-The block has one supply, VDD, and its ground, VSS. Both come in on the
-block's M8 and M9 mesh, and the pins are its M9 stripes. The block's static
-drop budget of 3% of the supply runs from the bumps down to every cell and
-macro pin. Drop in the chip's own grid and package above the bumps adds to it,
-so the chip keeps its own share above that. Sign-off feeds the mesh at a
-square array of bumps for each net, with the pitch and pad size given in
-*Mersey-BVG specification*, section Static drop. The chip must put bumps over
-the block at least that densely, or the IR-drop check must be run again on the
-real bump sites. The macro power estimate and the power allowance for the
-block are in the same section, and about three quarters of the macro power is
-in the lane macros.
+The block has one supply, ``VDD``, and its ground, ``VSS``. The LEF's supply
+pins are the block's M9 straps, 1.6 um wide and 10.8 um apart for each net,
+running the height of the core with ``VSS`` offset from ``VDD`` by half a
+pitch (29 ``VDD`` and 30 ``VSS`` straps on the routed database of commit
+``1e9254e``). M8 carries the rest of the mesh and is obstructed.
 
-SRAM macros
-===========
+The chip's grid meets the block from the Pad layer, through V9 onto the M9
+straps, and must not route on M9 over the block. Sign-off feeds the mesh at
+the bump sites in ``signoff/mersey_bvg.bumps.toml``, which the floorplan
+writes. They form a square array for each net at a 50 um pitch with 16 um
+pads, ``VSS`` offset from ``VDD`` by half a pitch in both directions, as
+derived in *Mersey-BVG specification*, section Static drop. Each bump feeds
+every strap of its net under its pad. The chip must place bumps over the block
+at least that densely, or the drop must be analysed again on the chip's real
+bump sites. The static drop measured on that array is in the README's table
+of targets and results, because the grid below M8 is being changed now.
+
+Scan and test mode
+==================
+
+``scan_en`` is active high. While it is high every scan flop takes its scan
+input and every clock gate is open. The block has 17 chains, each on one clock
+and shifted on its rising edge.
+
+==========  ===========  ===========================  ============================
+Chain       Clock        Ports                        Length
+==========  ===========  ===========================  ============================
+0 to 15     ``clk``      ``scan_in[n]``,              1,006 or 1,007 flops
+                         ``scan_out[n]``
+16          ``pclk``     ``scan_in[16]``,             54 flops
+                         ``scan_out[16]``
+==========  ===========  ===========================  ============================
+
+The lengths, 16,161 flops in all, are from the routed database of commit
+``1e9254e``. ``mersey_bvg.scan.txt`` gives each chain's length, the
+inverters between its flops, whether its output is inverted, and the order of
+its flops from ``scan_in``. Every scan flop drives the chain from its QN
+output, so every stage inverts, and the test program must allow for it.
+
+=========  ============  =================  ==================
+Mode       ``scan_en``   ``rst_n``          ``presetn``
+=========  ============  =================  ==================
+shift      1             1                  1
+capture    0             1                  1
+function   0             as the chip needs  as the chip needs
+=========  ============  =================  ==================
+
+The reset synchronizers, ``bk_ready``, ``cu_ready``, ``vw_valid``,
+``apb_ready`` and the crossing synchronizers are on no chain. The SRAMs are
+not tested by scan, and shift destroys their contents, so a core reset must
+follow a test to run the clear.
+
+Kit set-up and the withdrawn SRAM shape
+=======================================
+
+The block is built against a run-time copy of the installed ASAP7 kit that
+``make kit`` writes with ``scripts/kit_setup.tcl`` (run as
+``tclsh scripts/kit_setup.tcl PLATFORM_DIR KIT_DIR``). The script copies the
+technology and cell LEF, the cell GDS, and the SS, TT and FF Liberty of the
+LVT, RVT and SLVT cells. It removes from the clock gates' Liberty the
+condition on their falling arc, which would otherwise leave every register
+behind a gate held open by case analysis untimed. It builds one simulation
+model file for all three Vts, and lists the SRAM shapes of the kit without the
+withdrawn ``fakeram_256x64``.
+
+Synthesis, the layout and the checks read only the shapes on that list, so a
+design that instances the withdrawn shape cannot link. ``make test-withdrawn``
+shows it. It fails unless the list leaves the shape out, a small design that
+instances it is refused at link, and ``mersey_bvg`` links.
 
 =====================  =====  ======================================
-Macro                  Count  Use
+SRAM                   Count  Use
 =====================  =====  ======================================
 ``fakeram7_64x256``    16     level store
 ``fakeram7_128x64``    16     eligibility store, two banks per lane
 ``fakeram7_256x32``    8      subscription masks, one per lane
 =====================  =====  ======================================
 
-The withdrawn ``fakeram_256x64`` shape is not used anywhere, and a build that
-instances it fails at synthesis. The kit's timing views of these macros are
-typical-only. Every timing figure through them carries a 10% derate and is an
-estimate.
+The kit's timing views of these SRAMs are typical only. Every timing figure
+through them, in the block and in the abstracts, carries a 10% derate and is
+an estimate.
+
+What is not signed off
+======================
+
+The block is not signed off yet. The open items are listed in the README, and
+``signoff/pending`` holds those that sign-off still fails. The hand-off views
+were built and checked on the routed database of commit ``1e9254e``, not on a
+signed-off layout, and must be built again from the layout that is finally
+signed off.
