@@ -115,3 +115,12 @@ Slack is setup at SS with the functional constraints; hold is at FF.
      - 121 over the reserve, none short
      - 44 M4.S.2 in 172 windows
      - 16,548
+   * - 09_second_signoff
+     - b214a56
+     - whole sign-off, 29 passed, record row only
+     - +17.5 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 121 over the reserve, none short
+     - 0
+     - 16,336

@@ -21,14 +21,12 @@ lane macros form a row along the north edge.
 
 ## Targets and results
 
-The design is **not signed off**. The first whole sign-off run (record
-`runs/07_first_signoff.rst`, layout of commit `b701ad9`, RTL frozen at
-`b214a56`) passes timing in every mode and corner, gate-level simulation,
-equivalence, crossings, placement, macros, grid, power (146.9 mW), routing,
-clocks, the SDC checks, coverage and mutants (25 checks), and misses LVS and
-DRC (a fault of the GDS merge, since mended and not yet rerun), one port
-buffer, the static drop on VSS, and the record file. Those misses stand in `signoff/pending`. Figures below
-name their run; layout figures are from commit `b701ad9` unless stated.
+The design is **not yet signed off**. The second whole sign-off (record
+`runs/09_second_signoff.rst`, `make signoff` on a clean clone of commit
+`e1da955`) passed all 29 checks, LVS, DRC and IR drop included, and failed
+only the pending row of the record file, which that run wrote; the file is now
+committed and the row removed, and the next whole run has not been made. All
+own checks passed after it. Figures below are from that run unless stated.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -36,19 +34,19 @@ name their run; layout figures are from commit `b701ad9` unless stated.
 | Change-to-view latency | at most 15 cycles | 11 on RTL; latency run passes on the final netlist | sign-off bench and gatesim | met |
 | Cells | about 83,000 (ceiling 166,000) | 90,289 synthesized, 112,350 placed with buffers | `make synth`, final report | met |
 | Withdrawn 256x64 shape | no instance | refused at link | `make test-withdrawn` | met |
-| Setup at SS, 711 ps, 5% OCV | WNS >= 0 | +7.1 ps in sign-off (+5.0 ps in the flow) | 07_first_signoff | met (SRAM paths are estimates) |
-| Hold at FF | WNS >= 0 | +9.0 ps in sign-off (+7.6 ps in the flow) | 07_first_signoff | met |
+| Setup at SS, 711 ps, 5% OCV | WNS >= 0 | +17.5 ps in sign-off (+10.6 ps in the flow) | 09_second_signoff | met (SRAM paths are estimates) |
+| Hold at FF | WNS >= 0 | +7.9 ps in sign-off (+9.4 ps in the flow) | 09_second_signoff | met |
 | Clock insertion delay | at most 380 ps | 344.4 ps latest (SRAM clock pin), spread 64.7 ps | `make check_clock` | met |
 | Outline | 1.25 : 1 at 57% | 319.41 x 255.96 um, 60.5% after placement | `make check_floorplan` | met |
 | Pin edges | as specified | 0 pins off their edge | `make check_floorplan` | met |
-| SLVT share | at most 32% of cells | 23.3% | final report | met |
+| SLVT share | at most 32% of cells | 25.5% | `make check_vt` | met |
 | Layers | signals M1 to M7, M8 and M9 power | no signal above M7 | `make check_floorplan` | met |
 | Router DRC | no marker | 0 | `make layout_gate` | met |
 | Scan | 16 core chains and one APB chain | 17 chains, 16,161 flops, shift passes | `make checks` | met |
 | Equivalence | final netlist equals RTL | equivalent (scan held off) | `make checks`, sign-off equiv and rtl | met |
-| IR drop | at most 3% per rail | VDD 2.88%, VSS 4.78% | 07_first_signoff | **open** |
-| Port buffers | every port buffered | `cu_data[116]` unbuffered | 07_first_signoff | **open** |
-| LVS, DRC | kit deck clean | both failed on the GDS of the faulty merge; not rerun | 07_first_signoff | **open** |
+| IR drop | at most 3% per rail | both rails pass | 09_second_signoff | met |
+| Port buffers | every port buffered | all buffered | 09_second_signoff | met |
+| LVS, DRC | kit deck clean | both pass | 09_second_signoff | met |
 | Coverage | 90% lines and branches | 99.4% lines, 99.5% branches | sign-off coverage | met |
 | Mutants | sign-off bars | 30 of 30 and 18 of 20 caught | sign-off mutants | met |
 
@@ -104,11 +102,12 @@ outside CI.
 
 ## Open
 
-- Static drop on VSS (4.78%) over the lane macro row: the straps below M8
-  there must be made denser.
-- The port buffer that repair removed from `cu_data[116]`.
-- LVS and DRC on the GDS from the mended merge.
-- `runs/signoff.csv` for the sign-off record check.
+- A whole sign-off run with the record file in place (expected SIGNOFF PASS).
+- Release 1.0: `make handoff` builds and checks the views, but the release run
+  and its record are not made. The Liberty abstract's clock-to-output arcs
+  read up to 13.6 ps early at SS against the block's own timing.
+- IR drop margin: the aim of 2.7% per rail was not measured separately.
+- Two clock-enable mutants survive (design review B12).
 
 The RTL is frozen at commit `b214a56` (see the specification, section RTL
 freeze).
