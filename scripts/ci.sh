@@ -37,8 +37,13 @@ step clock_check make check_clock
 step clock_check_refuses make test_check_clock
 step layout_gate make layout_gate
 step layout_gate_refuses make test_layout_gate
+step vt_check make check_vt
+step vt_check_refuses make test_check_vt
 step netlist_checks make checks
 step netlist_checks_refuse make test_checks
+step handoff_views make handoff
+step handoff_checks make handoff_checks
+step handoff_checks_refuse make test_handoff_checks
 step early_signoff signoff run signoff/mersey_bvg.toml --early "$build/pnr/2_place.def" --out "$build/signoff/ci_early"
 
 echo
