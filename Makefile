@@ -128,6 +128,42 @@ $(SIM_DIR)/two_state.pass: $(SIM_DIR)/runs.txt $(SIM_DIR)/two_state/bench
 
 sim: $(SIM_DIR)/four_state.pass $(SIM_DIR)/two_state.pass
 
+# Lane pipeline clock rule
+# A checker bound into the scheduler compares the lanes' clock enable with
+# the specification's rule at every edge of every bench run. The bench itself
+# sees only the ports, and an idle lane's extra edges change none of them.
+LANE_CLOCK_DIR = $(BUILD)/lane_clock
+LANE_CLOCK_CHECKER = tests/lane_clock/lane_clock_check.sv
+LANE_CLOCK_LINE = ^LANE CLOCK edges enabled [1-9][0-9]* stopped [1-9][0-9]* errors 0$$
+
+# $(call lane_clock_runs,SOURCES,FOLDER)
+lane_clock_runs = while IFS= read -r plusargs; do \
+    log=$(2)/$(call run_name,$$plusargs).log; \
+    $(call four_state_run,$(BENCH_TOP),$(1) $(LANE_CLOCK_CHECKER),$$plusargs) > $$log 2>&1 \
+        && ! grep -q 'BENCH FAIL' $$log && grep -qx 'BENCH PASS' $$log && grep -q '$(LANE_CLOCK_LINE)' $$log \
+        || { echo "lane clock check failed: $$plusargs (see $$log)"; exit 1; }; \
+    echo "lane clock check passed: $$plusargs: $$(grep '^LANE CLOCK' $$log)"; \
+  done < $(SIM_DIR)/runs.txt
+
+.PHONY: check_lane_clock test_check_lane_clock
+
+check_lane_clock: $(SIM_DIR)/runs.txt | $(LANE_CLOCK_DIR)/
+	@$(call lane_clock_runs,$(SIM_SOURCES),$(LANE_CLOCK_DIR))
+
+# The same check on a scheduler whose lane clock runs at every advancing edge
+LANE_CLOCK_BAD = $(LANE_CLOCK_DIR)/always_on
+
+test_check_lane_clock: $(SIM_DIR)/runs.txt | $(LANE_CLOCK_BAD)/
+	sed 's/assign lane_enable = advance && (grant_valid/assign lane_enable = advance \&\& (1'"'"'b1 || grant_valid/' \
+	    rtl/bvg_scheduler.sv > $(LANE_CLOCK_BAD)/bvg_scheduler.sv
+	! cmp -s rtl/bvg_scheduler.sv $(LANE_CLOCK_BAD)/bvg_scheduler.sv
+	@if ($(call lane_clock_runs,$(subst rtl/bvg_scheduler.sv,$(LANE_CLOCK_BAD)/bvg_scheduler.sv,$(SIM_SOURCES)),$(LANE_CLOCK_BAD))) \
+	    > $(LANE_CLOCK_BAD)/runs.log 2>&1; then \
+	  echo "test_check_lane_clock: the always-on lane clock was not refused"; exit 1; \
+	fi
+	@grep -h -m 1 'LANE CLOCK FAIL' $(LANE_CLOCK_BAD)/*.log | head -n 1
+	@echo "test_check_lane_clock: the always-on lane clock was refused"
+
 # Floorplan, placement, clock tree and routing
 -include flow/pnr.mk
 -include flow/handoff.mk

@@ -307,7 +307,12 @@ to the documents.
        specification now states that rule. The bench sees only the ports,
        and with the mutant applied by hand to a scratch copy every output
        port matched bit for bit in all 12 runs in both simulators, so no
-       bench check can catch it. An own assertion on the lane's clock enable
-       in an RTL simulation outside the bench would; it is not written yet.
+       bench check can catch it, and the sign-off bench may not look inside
+       the design. ``make check_lane_clock`` binds a checker into the
+       scheduler and compares the clock enable with the rule at every edge
+       of all 12 bench runs in the four-state simulator. It passes on the
+       RTL and refuses a scheduler whose lane clock runs at every advancing
+       edge (``make test_check_lane_clock``). The two mutants still count
+       as survivors in sign-off's mutant check, which runs only the bench.
      - Sign-off mutants, 18 of 20 control mutants caught (the two survivors
        left undecided by sign-off's proof).

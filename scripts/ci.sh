@@ -29,6 +29,8 @@ step() {
 step kit make kit
 step function signoff run signoff/mersey_bvg.toml -j 8 --only lock,design,bench,coverage,mutants --out "$build/signoff/ci_function"
 step withdrawn_shape make test-withdrawn
+step lane_clock_check make check_lane_clock
+step lane_clock_check_refuses make test_check_lane_clock
 step synthesis make synth
 step layout make final
 step floorplan_check make check_floorplan
