@@ -184,20 +184,22 @@ include checks.mk
 # signoff/pending.
 # Three jobs keep the run near 27 GB, under the machine's 47 GB.
 SIGNOFF_JOBS ?= 3
-SIGNOFF_FLAGS ?=
+SIGNOFF_MODE ?= --record
 
 .PHONY: signoff release
 signoff: final
 	status=0; \
-	signoff run signoff/mersey_bvg.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/mersey_bvg.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_MODE) || status=1; \
 	$(MAKE) -k check_floorplan check_clock check_vt layout_gate checks || status=1; \
 	exit $$status
 
-# Release: the whole sign-off under the release bars (an open item fails),
-# then the hand-off views and their checks. It fails if any part does.
+# Release: the whole sign-off under the release bars, then the hand-off
+# views and their checks. It fails if any part does. The release bars
+# compare the figures with runs/signoff.csv, which a run of make signoff
+# writes beforehand, and fail on any open item.
 release: final
 	status=0; \
-	$(MAKE) signoff SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) signoff SIGNOFF_MODE=--release || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) -k handoff_checks || status=1; \
 	exit $$status
