@@ -25,6 +25,24 @@ set views {
   gui::set_display_controls "Misc/Scale bar" visible true
   save_image -resolution 0.2 $pnr_dir/$stage.png
 }
+# The routed die: macros, cells and the supply straps, without the signal
+# wires, which would cover everything else
+if {$stage eq "final"} {
+  set views {
+    gui::fit
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Nets/Power" visible true
+    gui::set_display_controls "Nets/Ground" visible true
+    gui::set_display_controls "Layers/M2" visible false
+    gui::set_display_controls "Layers/M8" visible false
+    gui::set_display_controls "Layers/M9" visible false
+    gui::set_display_controls "Misc/Instances/Names" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Misc/Scale bar" visible true
+    save_image -resolution 0.45 $pnr_dir/$stage.png
+  }
+}
+
 # The router's congestion report becomes a set of markers, drawn over the
 # routing demand of the placement.
 set congestion $pnr_dir/$stage.congestion.rpt

@@ -86,7 +86,7 @@ $(PNR_DIR)/%.png: $(PNR_DIR)/%.odb flow/picture.tcl
 
 $(PNR_DIR)/3_grt.congestion.png: $(PNR_DIR)/3_grt.png
 
-pictures: $(PNR_DIR)/2_place.png $(PNR_DIR)/3_grt.congestion.png
+pictures: $(PNR_DIR)/2_place.png $(PNR_DIR)/3_grt.congestion.png $(PNR_DIR)/final.png
 
 # Floorplan check of the placed design, and of the check itself on two
 # broken copies: one macro moved out of the core, one pin on a wrong edge
