@@ -140,7 +140,8 @@ test_handoff_checks: $(HANDOFF_VIEWS) | $(HANDOFF_BAD)/
 	  $(call refused,$$bad,$$expected,$(HANDOFF_BAD)/$$bad.lef.log,\
 	    $(PYTHON) scripts/handoff_check_lef.py $(HANDOFF_BAD)/$$bad.lef $(PNR_DIR)/final.def); \
 	done
-	@for case in "setup_shift:FAIL setup bk_data\[5\] fall" "arcs_missing:FAIL arcs vw_valid"; do \
+	@for case in "setup_shift:FAIL setup bk_data\[5\] fall" "arcs_missing:FAIL arcs vw_valid" \
+	    "output_early:FAIL clock-to-output max vw_data\[251\] rise"; do \
 	  bad=$${case%%:*}; expected=$${case#*:}; \
 	  $(call refused,$$bad,$$expected,$(HANDOFF_BAD)/$$bad.lib.log,\
 	    $(call handoff_liberty,ss,$(HANDOFF_BAD)/$$bad.lib,$(HANDOFF_BAD)/$$bad.lib.run.log)); \

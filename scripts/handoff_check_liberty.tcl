@@ -6,12 +6,8 @@ set tag [string toupper $corner]
 set liberty $::env(LIBERTY)
 
 # Largest difference between the abstract and the block, in ps
-# At some outputs the abstract's clock-to-output reads up to 14 ps earlier
-# than the block at SS (vw_data[251] is the worst), and the cause is not yet
-# found. Outputs are held to a wider bound until it is, and the largest gap
-# is printed on its own.
 set tolerance 2.0
-set output_tolerance 15.0
+set output_tolerance 2.0
 # External load on every output, as in the SDC, in fF
 set output_load 10.0
 
@@ -132,17 +128,19 @@ proc block_check {port edge min_max} {
   return [expr {($required - $edge_time) - ($arrival - $launch)}]
 }
 
-# Clock-to-output row of the abstract at the output load
-proc at_load {template row} {
-  global templates output_load
+# Clock-to-output row of the abstract at a total load. The total holds the
+# output pin's own capacitance as well as the external load, as a timer
+# reading the abstract counts it, and the tables start at that capacitance.
+proc at_load {template row load} {
+  global templates
   if {[dict get $templates $template variable_2] ne "total_output_net_capacitance"} {
     error "template $template is not indexed by load"
   }
   set loads [dict get $templates $template index_2]
-  for {set index 1} {$index < [llength $loads] - 1 && [lindex $loads $index] < $output_load} {incr index} {}
+  for {set index 1} {$index < [llength $loads] - 1 && [lindex $loads $index] < $load} {incr index} {}
   set low [lindex $loads $index-1]
   set high [lindex $loads $index]
-  set fraction [expr {($output_load - $low) / ($high - $low)}]
+  set fraction [expr {($load - $low) / ($high - $low)}]
   return [expr {[lindex $row $index-1] + $fraction * ([lindex $row $index] - [lindex $row $index-1])}]
 }
 
@@ -231,7 +229,7 @@ foreach port [lmap output [all_outputs] {get_full_name $output}] {
     set min_max [expr {[dict get $group early] ? "min" : "max"}]
     foreach edge {rise fall} table {cell_rise cell_fall} {
       lassign [dict get $group tables $table] template row
-      set abstract [at_load $template $row]
+      set abstract [at_load $template $row [expr {$output_load + [dict get $ports $port capacitance]}]]
       set block [get_property [get_ports $port] arrival_${min_max}_${edge}]
       if {[compare "clock-to-output $min_max" $port $edge $abstract $block $output_tolerance]} {
         incr compared

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Two broken copies of a timing abstract: bk_data[5]'s setup 10 ps looser, vw_valid without arcs."""
+"""Broken copies of a timing abstract: bk_data[5]'s setup 10 ps looser, vw_valid without arcs,
+vw_data[251] rising 5 ps early."""
 
 import re
 import sys
@@ -33,3 +34,19 @@ start, end = pin_group("vw_valid")
 pin = text[start:end]
 header = pin[:pin.index("timing()")]
 open(f"{folder}/arcs_missing.lib", "w").write(text[:start] + header.rstrip() + "\n    }" + text[end:])
+
+# Every rising clock-to-output value of vw_data[251] 5 ps early
+start, end = pin_group("vw_data[251]")
+pin = text[start:end]
+rows = re.compile(r'(cell_rise\(\w+\) \{\s*values\()([^;]*)(\);)')
+
+
+def early(match):
+    numbers = re.sub(r"-?[\d.]+", lambda number: f"{float(number.group(0)) - 5:.2f}", match.group(2))
+    return match.group(1) + numbers + match.group(3)
+
+
+changed, count = rows.subn(early, pin)
+if count == 0:
+    sys.exit("break_liberty: vw_data[251] has no cell_rise table")
+open(f"{folder}/output_early.lib", "w").write(text[:start] + changed + text[end:])
