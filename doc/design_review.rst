@@ -316,3 +316,46 @@ to the documents.
        as survivors in sign-off's mutant check, which runs only the bench.
      - Sign-off mutants, 18 of 20 control mutants caught (the two survivors
        left undecided by sign-off's proof).
+   * - B13
+     - The floorplan script kept a second macro arrangement (the level store
+       as one block) behind a switch, so the repository described two
+       designs.
+     - low
+     - The switch and the block arrangement are removed from the flow. The
+       placement run record keeps the figures of both and names the last
+       commit that had the switch.
+     - ``make check_floorplan`` in CI, on the one floorplan.
+   * - B14
+     - The specification gave the level-store macro columns as abutted
+       (187.2 um), while the flow leaves 0.48 um between macros.
+     - low
+     - The specification's floorplan figures now follow the layout (188.64 um
+       columns).
+     - ``make check_floorplan``.
+   * - B15
+     - Routing ends with about 22,100 more cells than synthesis gives, and
+       neither their origin nor their power was stated.
+     - low
+     - Counted by origin from the instance names and costed from sign-off's
+       per-instance power: repair buffers 16,126 cells and 9.2 mW, clock
+       tree 1,135 cells and 12.2 mW, hold, port, slew and scan-enable
+       buffers under 0.5 mW together. No recovery was made.
+     - Third whole sign-off, ``scripts/power_groups.py``.
+   * - B16
+     - Hold read +0.7 ps in the flow and +9.0 ps in sign-off on one layout,
+       and the flow's figure is what repair steers by.
+     - low
+     - The flow times without common-path pessimism removal and on its own
+       extraction, and sign-off with its per-corner extraction. The gap has
+       gone both ways on two layouts, so repair keeps a 10 ps hold margin.
+     - Second and third whole sign-offs, hold at FF.
+   * - B17
+     - The hand-off Liberty check read the abstract's clock-to-output at the
+       external load alone and found outputs up to 13.6 ps early, which it
+       allowed with a 15 ps bound.
+     - medium
+     - A timer adds the output pin's own capacitance to the load, and the
+       tables start at it. Read so, every output agrees within 1.2 ps, and
+       the bound is 2 ps, as for inputs. The abstract itself was right.
+     - ``make handoff_checks``, ``make test_handoff_checks`` (a copy 5 ps
+       early is refused).

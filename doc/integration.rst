@@ -10,11 +10,11 @@ and credit engine on its west side and the publisher on its east side. Its
 function is given in *Mersey-BVG specification* and its ports, records and
 registers in *Mersey-BVG interface*.
 
-Figures below come from the routed database of commit ``1e9254e`` and are
-marked so. The layout flow has changed since that commit (outline, macro
-placement and bump array), so each figure must be taken again from the
-database that is handed over, with ``make handoff``. The integrator fills in
-the final figures.
+Figures below come from the routed database that ``make signoff`` built from
+commit ``d08094d`` on a clean checkout with an empty build folder (run record
+``runs/10_third_signoff.rst``), the layout that sign-off judged. ``make
+handoff`` builds the views from that database, and every figure here can be
+read again from them.
 
 Views and how to build them
 ===========================
@@ -76,8 +76,8 @@ LEF           every port of the DEF present with the      a pin moved to the
               with wires obstructed
 Liberty       setup and hold at every timed input and     a setup value 10 ps
               clock-to-output at every output against     off, an output
-              the block's own timing with the same SPEF,  without arcs
-              at each corner
+              the block's own timing with the same SPEF,  without arcs, an
+              at each corner                              output 5 ps early
 Netlist       equivalence with the RTL (the check of the  an output inverted,
               netlist checks, scan held off), and the     a cell left out of
               physical netlist holding the same cells     the physical netlist
@@ -89,12 +89,13 @@ Scan          the chains traced again in the layout's     a chain one flop
               SDC
 ============  ==========================================  =====================
 
-The Liberty check compares setup and hold within 2 ps, and finds them within
-0.01 ps at all three corners. Clock-to-output is held to 15 ps, because at
-some outputs the abstract reads earlier than the block. On the routed database
-of commit ``1e9254e`` the largest gap was 13.6 ps at SS (``vw_data[251]``),
-8.4 ps at TT and 5.8 ps at FF, and its cause has not been found. Until it is,
-the chip should allow that much extra delay on the block's outputs for setup.
+The Liberty check compares every arc within 2 ps. Setup and hold agree within
+0.01 ps at all three corners, and clock-to-output within 1.2 ps at SS and
+0.7 ps at TT and FF, which is the error of interpolating the load tables.
+Note that an output pin of the abstract has a capacitance of its own (about
+4 fF, the port buffer's wire), which a timer adds to the external load, and
+the load tables start at that figure. Taken at the external load alone, the
+tables read up to 13.6 ps early.
 
 Two drivers (``_08177_/CON`` in lane 1 and ``_09091_/CON`` in lane 4) have
 no parasitics because their nets reach no load and carry no wire. The SPEF
@@ -120,10 +121,9 @@ says so in its header.
 Pins
 ====
 
-The die is 321.57 x 258.12 um (routed database of commit ``1e9254e``). Signal
-pins are 24 nm wide and lie on the die edge. Positions are along the edge from
-the south-west corner, in um, and come from the LEF abstract of that
-database.
+The die is 321.57 x 258.12 um. Signal pins are 24 nm wide and lie on the die
+edge. Positions are along the edge from the south-west corner, in um, and come
+from the LEF abstract.
 
 =========  ============================================  =======  ============  ==========
 Edge       Pins                                          Count    From, to      Layers
@@ -155,8 +155,7 @@ enters on the south edge and is asynchronous to ``clk``, with every crossing
 synchronized inside the block. In shift mode both clocks run at 10 ns.
 
 The insertion delay below runs from the clock pin to the clock pins of the
-flops and SRAMs, without derates and with extracted parasitics, on the routed
-database of commit ``1e9254e``. ``make handoff`` writes the same table for
+flops and SRAMs, without derates and with extracted parasitics. ``make handoff`` writes the same table for
 each corner into ``mersey_bvg.constraints.rst``, and the abstract carries the
 latency as its clock tree arcs.
 
@@ -224,8 +223,7 @@ Power
 The block has one supply, ``VDD``, and its ground, ``VSS``. The LEF's supply
 pins are the block's M9 straps, 1.6 um wide and 10.8 um apart for each net,
 running the height of the core with ``VSS`` offset from ``VDD`` by half a
-pitch (29 ``VDD`` and 30 ``VSS`` straps on the routed database of commit
-``1e9254e``). M8 carries the rest of the mesh and is obstructed.
+pitch (29 ``VDD`` and 30 ``VSS`` straps). M8 carries the rest of the mesh and is obstructed.
 
 The chip's grid meets the block from the Pad layer, through V9 onto the M9
 straps, and must not route on M9 over the block. Sign-off feeds the mesh at
@@ -235,8 +233,11 @@ pads, ``VSS`` offset from ``VDD`` by half a pitch in both directions, as
 derived in *Mersey-BVG specification*, section Static drop. Each bump feeds
 every strap of its net under its pad. The chip must place bumps over the block
 at least that densely, or the drop must be analysed again on the chip's real
-bump sites. The static drop measured on that array is in the README's table
-of targets and results, because the grid below M8 is being changed now.
+bump sites. On that array, with the workload run's activity at TT and 0.7 V,
+sign-off measured a static drop of 2.88% on ``VDD`` and 2.60% on ``VSS``,
+against a limit of 3% per rail. Both worst points are SRAM supply pins in the
+lane macro row along the north edge. The chip's own grid adds to this, so
+its drop down to the M9 pins must stay small.
 
 Scan and test mode
 ==================
@@ -254,8 +255,7 @@ Chain       Clock        Ports                        Length
                          ``scan_out[16]``
 ==========  ===========  ===========================  ============================
 
-The lengths, 16,161 flops in all, are from the routed database of commit
-``1e9254e``. ``mersey_bvg.scan.txt`` gives each chain's length, the
+The chains hold 16,161 flops in all. ``mersey_bvg.scan.txt`` gives each chain's length, the
 inverters between its flops, whether its output is inverted, and the order of
 its flops from ``scan_in``. Every scan flop drives the chain from its QN
 output, so every stage inverts, and the test program must allow for it.
@@ -306,8 +306,10 @@ an estimate.
 What is not signed off
 ======================
 
-The block is not signed off yet. The open items are listed in the README, and
-``signoff/pending`` holds those that sign-off still fails. The hand-off views
-were built and checked on the routed database of commit ``1e9254e``, not on a
-signed-off layout, and must be built again from the layout that is finally
-signed off.
+The layout of commit ``d08094d`` is signed off: ``make signoff`` from a clean
+checkout gave SIGNOFF PASS, and the project's own checks passed. The release
+run under the release bars (``make release``), which also builds and checks
+these views, has not been made, so there is no release 1.0 yet. Timing
+through the SRAMs rests on their typical-only views, static drop on ``VDD``
+(2.88%) is above the 2.7% aim though within the 3% limit, and the drop of
+the chip's own grid down to the M9 pins comes on top.

@@ -124,3 +124,12 @@ Slack is setup at SS with the functional constraints; hold is at FF.
      - 121 over the reserve, none short
      - 0
      - 16,336
+   * - 10_third_signoff
+     - b214a56
+     - whole sign-off, SIGNOFF PASS (29 passed)
+     - +17.5 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 121 over the reserve, none short
+     - 0
+     - 16,336

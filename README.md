@@ -12,49 +12,56 @@ macros, at 1.40625 GHz (711 ps), signed off at SS (0.63 V, 100 C) with FF for
 hold. The eligibility store is banked on two 128x64 macros per lane, because
 the current memory release withdrew the 256x64 shape.
 
-<img src="runs/img/place_split.png" width="320" alt="Placed layout, split level store">
+<img src="runs/img/routed.png" width="400" alt="Routed layout of Mersey-BVG">
 
-The picture is the placement of the split floorplan (run record
-`runs/02_first_placement.rst`): the level store stands in two 2 x 4 groups
-against the west and east edges with their pins toward the lanes, and the 24
-lane macros form a row along the north edge.
+The picture is the routed die that `make final` builds, the layout of the
+third whole sign-off (drawn by `make pictures` with `flow/picture.tcl`,
+signal wires hidden). The 24 lane macros
+form a row along the north edge, the 16 level-store macros stand in two
+2 x 4 groups against the west and east edges with their pins toward the
+lanes, and the standard cells (blue, their M1 rails) fill the rest under the
+M5 to M7 supply straps.
 
 ## Targets and results
 
-The design is **not yet signed off**. The second whole sign-off (record
-`runs/09_second_signoff.rst`, `make signoff` on a clean clone of commit
-`e1da955`) passed all 29 checks, LVS, DRC and IR drop included, and failed
-only the pending row of the record file, which that run wrote; the file is now
-committed and the row removed, and the next whole run has not been made. All
-own checks passed after it. Figures below are from that run unless stated.
+The design is **signed off**. `make signoff` on a clean clone of commit
+`d08094d` with an empty build folder gave SIGNOFF PASS (29 checks passed;
+frozen, antenna, levels, faults and record had nothing to judge), and every
+own check passed after it (run record `runs/10_third_signoff.rst`). Release
+1.0 is not made yet (see Open). Figures below are from that run unless
+stated; no input of the layout has changed since that commit.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Scan time | at most 256 cycles | 256 | bench workload, sign-off bench | met |
-| Change-to-view latency | at most 15 cycles | 11 on RTL; latency run passes on the final netlist | sign-off bench and gatesim | met |
-| Cells | about 83,000 (ceiling 166,000) | 90,289 synthesized, 112,350 placed with buffers | `make synth`, final report | met |
+| Scan time | at most 256 cycles | 256 | sign-off bench, workload run | met |
+| Change-to-view latency | at most 15 cycles | 11 on RTL, 11 on the final netlist from all four starts | sign-off bench and gatesim | met |
+| Cells | about 83,000 (ceiling 166,000) | 90,249 synthesized, 112,356 after routing (fill and taps aside) | sign-off size, final netlist | met |
 | Withdrawn 256x64 shape | no instance | refused at link | `make test-withdrawn` | met |
-| Setup at SS, 711 ps, 5% OCV | WNS >= 0 | +17.5 ps in sign-off (+10.6 ps in the flow) | 09_second_signoff | met (SRAM paths are estimates) |
-| Hold at FF | WNS >= 0 | +7.9 ps in sign-off (+9.4 ps in the flow) | 09_second_signoff | met |
-| Clock insertion delay | at most 380 ps | 344.4 ps latest (SRAM clock pin), spread 64.7 ps | `make check_clock` | met |
-| Outline | 1.25 : 1 at 57% | 319.41 x 255.96 um, 60.5% after placement | `make check_floorplan` | met |
+| Setup at SS, 711 ps, 5% OCV | WNS >= 0 | +17.5 ps | sign-off slack | met (SRAM paths are estimates) |
+| Hold at FF | WNS >= 0 | +7.9 ps | sign-off slack | met |
+| Clock insertion delay | at most 380 ps | 338.7 ps latest (SS, derated), clk sinks spread 42.9 ps | `make check_clock` | met |
+| Outline | 1.24 to 1.26 : 1, at most 83,010 um2, 57% at the start | 321.57 x 258.12 um, 83,004 um2, aspect 1.2458 | sign-off goals, `make check_floorplan` | met |
 | Pin edges | as specified | 0 pins off their edge | `make check_floorplan` | met |
 | SLVT share | at most 32% of cells | 25.5% | `make check_vt` | met |
 | Layers | signals M1 to M7, M8 and M9 power | no signal above M7 | `make check_floorplan` | met |
 | Router DRC | no marker | 0 | `make layout_gate` | met |
 | Scan | 16 core chains and one APB chain | 17 chains, 16,161 flops, shift passes | `make checks` | met |
 | Equivalence | final netlist equals RTL | equivalent (scan held off) | `make checks`, sign-off equiv and rtl | met |
-| IR drop | at most 3% per rail | both rails pass | 09_second_signoff | met |
-| Port buffers | every port buffered | all buffered | 09_second_signoff | met |
-| LVS, DRC | kit deck clean | both pass | 09_second_signoff | met |
+| IR drop, static | at most 3% per rail (aim 2.7%) | VDD 2.88%, VSS 2.60% | sign-off ir | met, VDD over the aim |
+| Power | reported | 147.5 mW at TT, workload run | sign-off power | reported |
+| LVS, DRC, electrical | kit deck clean | pass | sign-off lvs, drc, electrical | met |
 | Coverage | 90% lines and branches | 99.4% lines, 99.5% branches | sign-off coverage | met |
-| Mutants | sign-off bars | 30 of 30 and 18 of 20 caught | sign-off mutants | met |
+| Mutants | sign-off bars | 30 of 30 and 18 of 20 caught (two survivors, see below) | sign-off mutants | met |
+| Hand-off views | each view built and checked | all six checks pass, each refuses its broken copy | `make handoff_checks`, `make test_handoff_checks` | met |
 
-Known weaknesses: two mutants of the lanes' clock enable survive, because
-they only clock idle lanes and change nothing at the ports. The bench cannot
+Known weaknesses: two mutants of the lanes' clock enable survive in sign-off,
+because they only clock idle lanes and change nothing at the ports, which is
+all that the sign-off bench may look at. `make check_lane_clock` checks that
+clock enable against the specification's rule inside the design in every
+bench run, and refuses a lane clock that runs at every edge. The bench cannot
 see a book change that no subscriber's view shows (below the fourth eligible
-level). Timing through the SRAMs rests on their typical-only views with a
-10% derate.
+level). Timing through the SRAMs rests on their typical-only views with a 10%
+derate.
 
 ## Building
 
@@ -72,17 +79,25 @@ which holds every tool command and option.
 | `make sim` | every bench run on RTL, in the four-state and two-state simulators |
 | `make final` | floorplan, power grid, scan, placement, clock tree, routing, fill and GDS |
 | `make checks` | scan shift, four-state and equivalence checks of the final netlist |
-| `make signoff` | the whole sign-off and the own checks, from the committed files |
+| `make signoff` | the whole sign-off with `--record` and the own checks, from the committed files |
+| `make release` | the whole sign-off under the release bars, then the hand-off views and their checks |
+| `make handoff` | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists, SDC, constraint notes and scan description in `build/handoff` |
+| `make handoff_checks` | one check for each hand-off view (`make test_handoff_checks` shows each refusing a broken copy) |
 | `make check_floorplan` | the own check of outline, macros, pins, chains and layers |
+| `make check_lane_clock` | the lanes' clock enable against the specification's rule in every bench run |
+| `make pictures` | pictures of the placement, its congestion and the routed die |
 
 `make ci` runs `signoff run signoff/mersey_bvg.toml --only
-lock,design,bench,coverage,mutants`, the withdrawn-shape test, synthesis, the
-layout at full size through detailed routing, fill and GDS, the floorplan,
-clock and routed-layout checks with their tests on broken inputs, the scan
-shift, four-state and equivalence checks of the final netlist with their
-tests, and `signoff run --early` on the placed design. `make signoff`
-rebuilds the layout and runs the whole sign-off and the own checks; it runs
-outside CI.
+lock,design,bench,coverage,mutants`, the withdrawn-shape test, the lane clock
+check, synthesis, the layout at full size through detailed routing, fill and
+GDS, the floorplan, clock, SLVT-share and routed-layout checks, the scan
+shift, four-state and equivalence checks of the final netlist, the hand-off
+views and their checks, each own check with its test on a broken input, and
+`signoff run --early` on the placed design. It took 25 minutes on 15 cores
+before the hand-off and lane clock steps were added, which take about 6
+minutes more. `make signoff` and `make release` rebuild the layout and run the whole
+sign-off; they run outside CI. The last `make signoff` took 3 hours 51
+minutes with three jobs, 3 hours 30 of them in sign-off.
 
 ## Layout of the repository
 
@@ -102,12 +117,17 @@ outside CI.
 
 ## Open
 
-- A whole sign-off run with the record file in place (expected SIGNOFF PASS).
-- Release 1.0: `make handoff` builds and checks the views, but the release run
-  and its record are not made. The Liberty abstract's clock-to-output arcs
-  read up to 13.6 ps early at SS against the block's own timing.
-- IR drop margin: the aim of 2.7% per rail was not measured separately.
-- Two clock-enable mutants survive (design review B12).
+- Release 1.0: `make release` (the whole sign-off under the release bars,
+  then the hand-off views and their checks) has not been run, so there is no
+  release record and no `v1.0` tag. The release bars compare a run's figures
+  with `runs/signoff.csv`, which the run of `make signoff` above wrote.
+- Static drop: `VDD` reads 2.88%, within the 3% limit but over the 2.7% aim
+  that keeps a margin for closure. Its worst point is an SRAM supply pin in
+  the lane row at y = 244 um. The top `VDD` bump row is at y = 229 um, while
+  `VSS` has one at y = 254 um.
+- Two clock-enable mutants survive in sign-off (design review B12); `make
+  check_lane_clock` covers the rule that they break.
+- The power of the added cells is known (run record 10) but not recovered.
 
 The RTL is frozen at commit `b214a56` (see the specification, section RTL
 freeze).
