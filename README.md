@@ -114,7 +114,7 @@ minutes with three jobs, 3 hours 30 of them in sign-off.
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and records |
 | `tools/` | tool commands, synthesis script, tool versions |
-| `tests/cases/` | test inputs written for the project's own checks |
+| `tests/` | the lane clock checker, and test inputs written for the project's own checks (`tests/cases/`) |
 
 ## Open
 
