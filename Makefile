@@ -27,10 +27,17 @@ FORCE:
 # A stamp lists the hashes of a stage's inputs and settings, and is replaced
 # only when that list changes. Stages depend on stamps, so they rebuild when
 # content changes, whatever the files' dates say.
+# Each make writes its own temporary files, named by its process number, so
+# that makes running side by side never read each other's half-written
+# lists. The stamp names the settings file without that number.
+MAKE_ID := $(shell echo $$PPID)
+
 define content_stamp
-$(file >$@.settings,$(2))
-sha256sum $(1) $@.settings > $@.new
-if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+$(file >$@.settings.$(MAKE_ID),$(2))
+sha256sum $(1) $@.settings.$(MAKE_ID) > $@.sum.$(MAKE_ID)
+sed 's|\.settings\.$(MAKE_ID)$$|.settings|' $@.sum.$(MAKE_ID) > $@.new.$(MAKE_ID)
+rm -f $@.settings.$(MAKE_ID) $@.sum.$(MAKE_ID)
+if cmp -s $@.new.$(MAKE_ID) $@; then rm -f $@.new.$(MAKE_ID); else mv -f $@.new.$(MAKE_ID) $@; fi
 endef
 
 # Kit
