@@ -93,10 +93,12 @@ check, synthesis, the layout at full size through detailed routing, fill and
 GDS, the floorplan, clock, SLVT-share and routed-layout checks, the scan
 shift, four-state and equivalence checks of the final netlist, the hand-off
 views and their checks, each own check with its test on a broken input, and
-`signoff run --early` on the placed design. A trial on a clean clone of
-commit `22a5b28` passed all 21 steps in 63 minutes on 15 cores (function
-11, layout 9, clock check 8, hand-off views and their checks 12, early
-sign-off 12). `make signoff` and `make release` rebuild the layout and run the whole
+`signoff run --early` on the placed design. The function checks run beside
+the kit, simulation and layout steps, and after the layout the early
+sign-off and five lanes of own checks run side by side. A trial on a clean
+clone of commit `60021da` passed all 21 steps in 25 minutes on 15 cores,
+beside a whole sign-off run (layout done at 13 minutes, the last lane at 25).
+`make signoff` and `make release` rebuild the layout and run the whole
 sign-off; they run outside CI. The last `make signoff` took 3 hours 51
 minutes with three jobs, 3 hours 30 of them in sign-off.
 
@@ -129,7 +131,6 @@ minutes with three jobs, 3 hours 30 of them in sign-off.
 - Two clock-enable mutants survive in sign-off (design review B12); `make
   check_lane_clock` covers the rule that they break.
 - The power of the added cells is known (run record 10) but not recovered.
-- CI takes about an hour, against the half hour aimed at.
 
 The RTL is frozen at commit `b214a56` (see the specification, section RTL
 freeze).
