@@ -10,11 +10,13 @@ and credit engine on its west side and the publisher on its east side. Its
 function is given in *Mersey-BVG specification* and its ports, records and
 registers in *Mersey-BVG interface*.
 
-Figures below come from the routed database that ``make signoff`` built from
-commit ``d08094d`` on a clean checkout with an empty build folder (run record
-``runs/10_third_signoff.rst``), the layout that sign-off judged. ``make
-handoff`` builds the views from that database, and every figure here can be
-read again from them.
+Figures below come from release 1.0: the routed database that ``make
+release`` built from commit ``36977fd`` on a clean checkout with an empty
+build folder (run record *Release 1.0*), the layout that sign-off judged
+under its release bars. Its layout inputs are those of commit ``d08094d``,
+and its figures equal those of the third whole sign-off. ``make handoff``
+builds the views from that database, and every figure here can be read
+again from them.
 
 Views and how to build them
 ===========================
@@ -306,10 +308,16 @@ an estimate.
 What is not signed off
 ======================
 
-The layout of commit ``d08094d`` is signed off: ``make signoff`` from a clean
-checkout gave SIGNOFF PASS, and the project's own checks passed. The release
-run under the release bars (``make release``), which also builds and checks
-these views, has not been made, so there is no release 1.0 yet. Timing
-through the SRAMs rests on their typical-only views, static drop on ``VDD``
-(2.88%) is above the 2.7% aim though within the 3% limit, and the drop of
-the chip's own grid down to the M9 pins comes on top.
+Release 1.0 is signed off: ``make release`` from a clean checkout of commit
+``36977fd`` gave SIGNOFF PASS under the release bars with nothing pending,
+the project's own checks passed, and every view above was built and passed
+its check. What the sign-off does not cover, or covers only as an estimate:
+
+- Timing through the SRAMs rests on their typical-only views, with a 10%
+  derate, and their power on the figures of the limits.
+- Static drop on ``VDD`` (2.88%) is above the 2.7% aim though within the 3%
+  limit; the drop of the chip's own grid down to the M9 pins comes on top.
+- DRC ran on 172 sampled windows of the die's 858; LVS traced metal and vias
+  to the cells' pins and extracted no device, since ASAP7 has no LVS deck.
+- Two control mutants of the lanes' clock enable survive in sign-off; the
+  block's own lane clock check covers the rule that they break.

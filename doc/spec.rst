@@ -333,9 +333,10 @@ The first view of the change transfers at edge 11, against the bound of 15
 cycles. Up to four stages can therefore be added to the lane if timing needs
 them, each adding one cycle. The testbench measures the bound on the final
 netlist, where it read 11 cycles from all four starts of the gate-level runs
-of the third whole sign-off. With a scan already running, the grant waits for that scan's step
-255, so the first view can come up to 255 cycles later, and each eligible
-index ahead of it in the round-robin order adds 256 cycles.
+of the release 1.0 sign-off (as in the third whole sign-off). With a scan
+already running, the grant waits for that scan's step 255, so the first
+view can come up to 255 cycles later, and each eligible index ahead of it in
+the round-robin order adds 256 cycles.
 
 Back-to-back scans
 ------------------

@@ -133,3 +133,12 @@ Slack is setup at SS with the functional constraints; hold is at FF.
      - 121 over the reserve, none short
      - 0
      - 16,336
+   * - 11_release
+     - b214a56
+     - release run, SIGNOFF PASS (30 passed), views checked
+     - +17.5 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 121 over the reserve, none short
+     - 0
+     - 16,336

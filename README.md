@@ -14,9 +14,9 @@ the current memory release withdrew the 256x64 shape.
 
 <img src="runs/img/routed.png" width="400" alt="Routed layout of Mersey-BVG">
 
-The picture is the routed die that `make final` builds, the layout of the
-third whole sign-off (drawn by `make pictures` with `flow/picture.tcl`,
-signal wires hidden). The 24 lane macros
+The picture is the routed die that `make final` builds, drawn by `make
+pictures` with `flow/picture.tcl` (signal wires hidden) from the layout of
+the third whole sign-off, whose inputs release 1.0 shares. The 24 lane macros
 form a row along the north edge, the 16 level-store macros stand in two
 2 x 4 groups against the west and east edges with their pins toward the
 lanes, and the standard cells (blue, their M1 rails) fill the rest under the
@@ -24,12 +24,15 @@ M5 to M7 supply straps.
 
 ## Targets and results
 
-The design is **signed off**. `make signoff` on a clean clone of commit
-`d08094d` with an empty build folder gave SIGNOFF PASS (29 checks passed;
-frozen, antenna, levels, faults and record had nothing to judge), and every
-own check passed after it (run record `runs/10_third_signoff.rst`). Release
-1.0 is not made yet (see Open). Figures below are from that run unless
-stated; no input of the layout has changed since that commit.
+Release 1.0 is **signed off**. `make release` on a clean clone of commit
+`36977fd` with an empty build folder gave SIGNOFF PASS under the release
+bars (30 checks passed, the record check among them; frozen, antenna, levels
+and faults had nothing to judge), every own check passed after it, and the
+hand-off views were built and each view's check passed (run record
+*Release 1.0*). Figures below are from that run unless stated. They equal
+those of the third whole sign-off (`make signoff` on commit `d08094d`, run
+record *Third whole sign-off*); no input of the layout has changed since
+that commit. The tag `v1.0` marks the commit that records this release.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -52,7 +55,7 @@ stated; no input of the layout has changed since that commit.
 | LVS, DRC, electrical | kit deck clean | pass | sign-off lvs, drc, electrical | met |
 | Coverage | 90% lines and branches | 99.4% lines, 99.5% branches | sign-off coverage | met |
 | Mutants | sign-off bars | 30 of 30 and 18 of 20 caught (two survivors, see below) | sign-off mutants | met |
-| Hand-off views | each view built and checked | all six checks pass, each refuses its broken copy | `make handoff_checks`, `make test_handoff_checks` | met |
+| Hand-off views | each view built and checked | all six checks pass (release run), each refuses its broken copy (CI trial of `60021da`) | `make handoff_checks`, `make test_handoff_checks` | met |
 
 Known weaknesses: two mutants of the lanes' clock enable survive in sign-off,
 because they only clock idle lanes and change nothing at the ports, which is
@@ -62,6 +65,20 @@ bench run, and refuses a lane clock that runs at every edge. The bench cannot
 see a book change that no subscriber's view shows (below the fourth eligible
 level). Timing through the SRAMs rests on their typical-only views with a 10%
 derate.
+
+## Release 1.0
+
+| Item | Release 1.0 |
+|---|---|
+| Commit built | `36977fd` (layout inputs as at `d08094d`, RTL frozen at `b214a56`) |
+| Tag | `v1.0`, on the commit that records the run |
+| Changed since `36977fd` | the CI steps and the content stamps' temporary files (`91aa472`, `60021da`), and documents; no input of the layout, sign-off or views |
+| Run | `make release SIGNOFF_JOBS=4`, clean clone, empty build folder, exit 0 |
+| Sign-off | SIGNOFF PASS under `--release`, 30 checks passed, nothing pending |
+| Own checks | floorplan, clock insertion, SLVT share, layout gate, scan shift, four-state, equivalence: all pass |
+| Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF at SS, TT and FF, SDC by mode, constraint notes, scan description: built, each check passes |
+| Integration notes | *Mersey-BVG integration notes* (in `doc/`), with the pin map, clocks, resets, port budgets, supplies, scan and what is not signed off |
+| Open | see Open below |
 
 ## Building
 
@@ -99,8 +116,9 @@ sign-off and five lanes of own checks run side by side. A trial on a clean
 clone of commit `60021da` passed all 21 steps in 25 minutes on 15 cores,
 beside a whole sign-off run (layout done at 13 minutes, the last lane at 25).
 `make signoff` and `make release` rebuild the layout and run the whole
-sign-off; they run outside CI. The last `make signoff` took 3 hours 51
-minutes with three jobs, 3 hours 30 of them in sign-off.
+sign-off; they run outside CI. The release run took 3 hours 2 minutes
+with four jobs (`make release SIGNOFF_JOBS=4`), 2 hours 39 of them in
+sign-off.
 
 ## Layout of the repository
 
@@ -120,17 +138,18 @@ minutes with three jobs, 3 hours 30 of them in sign-off.
 
 ## Open
 
-- Release 1.0: `make release` (the whole sign-off under the release bars,
-  then the hand-off views and their checks) has not been run, so there is no
-  release record and no `v1.0` tag. The release bars compare a run's figures
-  with `runs/signoff.csv`, which the run of `make signoff` above wrote.
+Nothing fails and `signoff/pending` is empty. These stand open at 1.0:
+
 - Static drop: `VDD` reads 2.88%, within the 3% limit but over the 2.7% aim
   that keeps a margin for closure. Its worst point is an SRAM supply pin in
   the lane row at y = 244 um. The top `VDD` bump row is at y = 229 um, while
-  `VSS` has one at y = 254 um.
+  `VSS` has one at y = 254 um. No change was tried.
 - Two clock-enable mutants survive in sign-off (design review B12); `make
   check_lane_clock` covers the rule that they break.
-- The power of the added cells is known (run record 10) but not recovered.
+- Timing and power through the SRAMs rest on their typical-only views and
+  the limits' power figures, so they are estimates.
+- The power of the added cells is known (run record *Third whole
+  sign-off*) but not recovered.
 
 The RTL is frozen at commit `b214a56` (see the specification, section RTL
 freeze).
