@@ -114,7 +114,9 @@ views and their checks, each own check with its test on a broken input, and
 the kit, simulation and layout steps, and after the layout the early
 sign-off and five lanes of own checks run side by side. A trial on a clean
 clone of commit `60021da` passed all 21 steps in 25 minutes on 15 cores,
-beside a whole sign-off run (layout done at 13 minutes, the last lane at 25).
+beside a whole sign-off run (layout done at 13 minutes, the last lane at 25),
+and one of commit `923f3f1` passed all 21 in 24 minutes with the machine to
+itself.
 `make signoff` and `make release` rebuild the layout and run the whole
 sign-off; they run outside CI. The release run took 3 hours 2 minutes
 with four jobs (`make release SIGNOFF_JOBS=4`), 2 hours 39 of them in
