@@ -12,8 +12,8 @@ judged. Two clean-clone CI trials ran beside it for 68 of those minutes;
 the machine's memory in use peaked at 32.3 GB, during the second trial.
 
 Release 1.0 is commit ``36977fd`` as built by this run, and the figures of
-the README and the integration notes are this run's. The tag ``v1.0`` marks
-the commit that records them.
+the README and the integration notes are this run's. Commit ``923f3f1``
+records them; no tag marks the release.
 
 Sign-off's verdict
 ------------------

@@ -32,7 +32,7 @@ hand-off views were built and each view's check passed (run record
 *Release 1.0*). Figures below are from that run unless stated. They equal
 those of the third whole sign-off (`make signoff` on commit `d08094d`, run
 record *Third whole sign-off*); no input of the layout has changed since
-that commit. The tag `v1.0` marks the commit that records this release.
+that commit. Commit `923f3f1` records this release.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -71,7 +71,7 @@ derate.
 | Item | Release 1.0 |
 |---|---|
 | Commit built | `36977fd` (layout inputs as at `d08094d`, RTL frozen at `b214a56`) |
-| Tag | `v1.0`, on the commit that records the run |
+| Commit that records it | `923f3f1` |
 | Changed since `36977fd` | the CI steps and the content stamps' temporary files (`91aa472`, `60021da`), and documents; no input of the layout, sign-off or views |
 | Run | `make release SIGNOFF_JOBS=4`, clean clone, empty build folder, exit 0 |
 | Sign-off | SIGNOFF PASS under `--release`, 30 checks passed, nothing pending |
