@@ -188,7 +188,7 @@ include checks.mk
 # it does not measure. The run's figures go to runs/signoff.csv, which is
 # committed. The own checks run even when the command fails, and the target
 # fails if either does. It runs outside CI; its misses stand in
-# signoff/pending.
+# tb/pending, the one list of open items.
 # Three jobs keep the run near 27 GB, under the machine's 47 GB.
 SIGNOFF_JOBS ?= 3
 SIGNOFF_MODE ?= --record

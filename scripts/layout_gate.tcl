@@ -1,12 +1,12 @@
 #!/usr/bin/env tclsh
 # Landing gate on the routed layout: router DRC markers, setup and hold
 # slack of the flow's final report, and tracks over the router's reserve.
-# A miss passes only where signoff/pending lists its key.
+# A miss passes only where the pending list, tb/pending, lists its key.
 # Usage: tclsh scripts/layout_gate.tcl PNR_DIR [PENDING]
 
 lassign $argv pnr_dir pending_file
 if {$pending_file eq ""} {
-  set pending_file signoff/pending
+  set pending_file tb/pending
 }
 
 set pending {}
@@ -26,7 +26,7 @@ proc judge {key ok text} {
   if {$ok} {
     puts "PASS $key: $text"
   } elseif {$key in $pending} {
-    puts "OPEN $key: $text (listed in signoff/pending)"
+    puts "OPEN $key: $text (listed in $::pending_file)"
   } else {
     puts "FAIL $key: $text"
     incr failed
