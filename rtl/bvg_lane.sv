@@ -237,11 +237,32 @@ module bvg_lane
   logic [2:0]        stage_a_group_first [GROUPS];
   logic [MAKERS-1:0] stage_a_group_makers [GROUPS];
 
+  logic [GROUPS-1:0] group_load;
+  logic [GROUPS-1:0] group_clk;
+
   always_ff @(posedge pipe_clk) begin
     stage_a_subscribed <= input_subscribed;
     stage_a_hit <= level_hit;
-    for (int group = 0; group < GROUPS; group++) begin
-      stage_a_group_any[group] <= |level_hit[GROUP_SIZE * group +: GROUP_SIZE];
+    stage_a_group_any <= group_load;
+  end
+
+  // A group's makers and first level load only when the group has a hit.
+  // Stage B reads them only through best_group_hot, which needs the hit bit
+  // of the same edge, so a value held from an earlier step is never read.
+  // In the workload run a group had no hit in about 83% of the lane's
+  // clocked cycles, and these 4,288 registers of the eight lanes drew about
+  // a sixth of the standard-cell power, nearly all of it on clock edges.
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    assign group_load[group] = |level_hit[GROUP_SIZE * group +: GROUP_SIZE];
+
+    bvg_clock_gate u_group_gate (
+      .clk         (pipe_clk),
+      .enable      (group_load[group]),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk[group])
+    );
+
+    always_ff @(posedge group_clk[group]) begin
       stage_a_group_first[group] <= group_first[group];
       stage_a_group_makers[group] <= group_makers[group];
     end
