@@ -149,5 +149,7 @@ proc buffer_tree {net leaf_master leaf_limit trunk_master trunk_limit} {
 
 # Above the leaves the nets span a quarter of the die, where a BUFx4 with
 # 16 loads still gave 388 ps of slew at SS, so the trunk takes BUFx12f with
-# at most 12 loads.
-buffer_tree $scan_enable BUFx4_ASAP7_75t_L 24 BUFx12f_ASAP7_75t_L 12
+# at most 12 loads. scan_en is held in both modes, so the tree has no timing
+# to meet, only the slew limits. Leaves of BUFx4 with 24 loads took 1,024
+# cells; BUFx12f leaves with up to 64 loads need a quarter of that.
+buffer_tree $scan_enable BUFx12f_ASAP7_75t_L 64 BUFx12f_ASAP7_75t_L 12
