@@ -139,3 +139,21 @@ test_check_vt: $(PNR_DIR)/final.odb
 	fi
 	@cat $(PNR_DIR)/vt_bad/check.log
 	@echo "test_check_vt: the SLVT-heavy netlist was refused"
+
+# Estimates for comparing layouts of one netlist while choosing a change;
+# sign-off's power and IR checks give the figures. ACTIVITY is a sign-off
+# run's activity/activity.tcl and POWER_TABLE its power/instances.tsv.
+ESTIMATE_STAGE ?= final
+MACRO_MW ?= fakeram7_64x256=1.5 fakeram7_128x64=0.8 fakeram7_256x32=0.6
+
+.PHONY: power_estimate drop_estimate
+power_estimate: $(PNR_DIR)/$(ESTIMATE_STAGE).odb
+	$(PNR_ENV) STAGE=$(ESTIMATE_STAGE) ACTIVITY=$(ACTIVITY) $(PNR) flow/power_estimate.tcl
+
+drop_estimate: $(PNR_DIR)/$(ESTIMATE_STAGE).odb
+	for net in VDD VSS; do \
+	  $(PNR_ENV) STAGE=$(ESTIMATE_STAGE) NET=$$net OUT=$(PNR_DIR)/drop_estimate POWER_TABLE=$(POWER_TABLE) \
+	    MACRO_MW='$(MACRO_MW)' SOURCES=$(PNR_DIR)/power_sources.toml $(PNR) flow/drop_estimate.tcl \
+	    > $(PNR_DIR)/drop_estimate.$$net.log 2>&1 || exit 1; \
+	  grep 'Percentage drop' $(PNR_DIR)/drop_estimate.$$net.log | sed "s/^/$$net /"; \
+	done
