@@ -37,29 +37,25 @@ proc pitch_positions {anchor low high pitch} {
 
 # Columns of VDD are centred on the core and those of VSS lie half a pitch
 # to the left, so that each net has a 50 um square array. Both nets share
-# the rows, and the top row runs along the top edge of the lane macro row,
-# where the SRAM supply pins draw the most, with the next one 50 um below,
-# so that two rows of each net bracket the lane macros. In release 1.0 the
-# arrays formed a checkerboard centred on the core: VSS had rows bracketing
-# the lane macros (static drop 2.60%), while VDD had one row 15 um below the
-# upper eligibility macros' supply pins (2.88%). A trial with one shared
-# row through the middle of the lane macros gave 2.83% on VDD and 3.11% on
-# VSS. vss_row_shift = -0.5 with no bump_row_y gives the 1.0 map again.
-proc lane_row_top {} {
+# the rows, and one row runs between the centres of the lanes' subscription
+# macros and upper eligibility macros, where the SRAM supply pins draw the
+# most. In release 1.0 the arrays formed a checkerboard centred on the
+# core: the top VDD row lay 15 um below the worst VDD pin (an upper
+# eligibility macro) and the static drop was 2.88% on VDD and 2.60% on VSS.
+# vss_row_shift = -0.5 and bump_row_y unset give that map again.
+proc lane_row_y {} {
   global block dbu
-  set top {}
+  set centres {}
   foreach inst [$block getInsts] {
     if {[regexp {u_lane\.(u_sub|u_elig0)\.u_macro$} [$inst getName]]} {
-      set y [expr {[[$inst getBBox] yMax] / double($dbu)}]
-      if {$top eq {} || $y > $top} {
-        set top $y
-      }
+      set box [$inst getBBox]
+      lappend centres [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     }
   }
-  if {$top eq {}} {
+  if {[llength $centres] == 0} {
     error "bumps: no lane macros to put a bump row over"
   }
-  return $top
+  return [expr {[tcl::mathop::+ {*}$centres] / [llength $centres]}]
 }
 
 if {![info exists vss_row_shift]} {
@@ -67,7 +63,7 @@ if {![info exists vss_row_shift]} {
 }
 if {![info exists bump_row_y]} {
   if {$vss_row_shift == 0.0} {
-    set bump_row_y [lane_row_top]
+    set bump_row_y [lane_row_y]
   } else {
     set rows [expr {int(floor($core_height / $bump_pitch))}]
     set bump_row_y [expr {$core_lly + ($core_height - ($rows - 1) * $bump_pitch) / 2}]
