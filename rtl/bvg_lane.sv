@@ -262,10 +262,18 @@ module bvg_lane
       .gated_clk   (group_clk[group])
     );
 
+    // Registers of their own: written from one process per group, an
+    // array element would be read as a memory with eight write ports.
+    logic [2:0]        stage_a_first;
+    logic [MAKERS-1:0] stage_a_makers;
+
     always_ff @(posedge group_clk[group]) begin
-      stage_a_group_first[group] <= group_first[group];
-      stage_a_group_makers[group] <= group_makers[group];
+      stage_a_first <= group_first[group];
+      stage_a_makers <= group_makers[group];
     end
+
+    assign stage_a_group_first[group] = stage_a_first;
+    assign stage_a_group_makers[group] = stage_a_makers;
   end
 
   // Counts travel as thermometer codes saturating at five, so adding two of
