@@ -222,6 +222,16 @@ reset alone returns ``CTRL`` to 0 and leaves the core running.
 Power
 =====
 
+Sign-off reports the block's power at TT, 0.7 V, on the workload run as
+147.5 mW for release 1.0. That figure is the sum of three parts: the SRAMs'
+own Liberty power (62.6 mW), the power figure that the specification's
+limits give each SRAM at full rate (16 x 1.5, 16 x 0.8 and 8 x 0.6 mW, 41.6
+mW in all), and the standard cells (43.3 mW: 21.1 mW in synthesized cells,
+12.2 mW in the clock tree and 9.2 mW in repair buffers). The SRAM parts are
+estimates (typical-only views and the limits' figures); the chip's power
+budget should take the SRAM figures from the memory's own data where it
+has them.
+
 The block has one supply, ``VDD``, and its ground, ``VSS``. The LEF's supply
 pins are the block's M9 straps, 1.6 um wide and 10.8 um apart for each net,
 running the height of the core with ``VSS`` offset from ``VDD`` by half a
@@ -304,6 +314,33 @@ SRAM                   Count  Use
 The kit's timing views of these SRAMs are typical only. Every timing figure
 through them, in the block and in the abstracts, carries a 10% derate and is
 an estimate.
+
+SRAM cells in the GDS
+---------------------
+
+The kit ships no GDS for its SRAM macros. In ``mersey_bvg.gds`` the three
+SRAM cells (``fakeram7_64x256``, ``fakeram7_128x64`` and
+``fakeram7_256x32``, 40 instances) therefore hold only their outline (layer
+235/0) and the text labels of their pins; ``flow/gds_merge.py`` removes the
+LEF pin shapes that the merge would put there, because some of them lie
+closer than the M4 spacing rule allows. The block's own DRC and LVS treat
+these cells as black boxes.
+
+The chip's assembly must replace these three cell definitions, by name, with
+the SRAM layouts that match their LEF views before the chip's DRC and LVS,
+and check the replacement as follows (none of it was run here, because no
+such layout exists on this machine):
+
+- each replaced cell's bounding box equals the LEF ``SIZE`` (33.25 x 46.8 um
+  for ``fakeram7_64x256``, 16.72 x 21.6 um for ``fakeram7_128x64``, 8.36 x
+  42.0 um for ``fakeram7_256x32``), with its origin at the lower left;
+- every pin label of the shell lies on a shape of the same layer and net in
+  the replacement, and the supply pins on M4 meet the block's M5 straps
+  where the LEF places them;
+- no shape of the replacement crosses the LEF obstructions' outline, and
+  after the merge no cell of these names is empty;
+- the chip's DRC and LVS, with the SRAM cells as full layouts, run clean
+  over the block.
 
 What is not signed off
 ======================
