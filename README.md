@@ -24,7 +24,15 @@ M5 to M7 supply straps.
 
 ## Targets and results
 
-Release 1.0 is **signed off**. `make release` on a clean clone of commit
+Release 1.0 is **signed off** and handed over. Release 1.1, which takes back
+power that the layout added, is **not signed off yet**: its candidate (RTL of
+commit `bedcf60`, the flow as it stands, run record *Power recovery for
+release 1.1*) has been judged by sign-off's size, placement, routing, power,
+slack, constraint and IR checks and by its function checks on a checkout's
+layout, not by a whole or release run. The table after the release 1.0
+results gives both.
+
+Release 1.0 is signed off. `make release` on a clean clone of commit
 `36977fd` with an empty build folder gave SIGNOFF PASS under the release
 bars (30 checks passed, the record check among them; frozen, antenna, levels
 and faults had nothing to judge), every own check passed after it, and the
@@ -51,11 +59,45 @@ that commit. Commit `923f3f1` records this release.
 | Scan | 16 core chains and one APB chain | 17 chains, 16,161 flops, shift passes | `make checks` | met |
 | Equivalence | final netlist equals RTL | equivalent (scan held off) | `make checks`, sign-off equiv and rtl | met |
 | IR drop, static | at most 3% per rail (aim 2.7%) | VDD 2.88%, VSS 2.60% | sign-off ir | met, VDD over the aim |
-| Power | reported | 147.5 mW at TT, workload run | sign-off power | reported |
+| Power | reported | 147.5 mW at TT, workload run: 62.6 mW SRAM Liberty power, 41.6 mW SRAM figures of the limits, 43.3 mW standard cells | sign-off power, `scripts/power_groups.py` | reported |
 | LVS, DRC, electrical | kit deck clean | pass | sign-off lvs, drc, electrical | met |
 | Coverage | 90% lines and branches | 99.4% lines, 99.5% branches | sign-off coverage | met |
 | Mutants | sign-off bars | 30 of 30 and 18 of 20 caught (two survivors, see below) | sign-off mutants | met |
 | Hand-off views | each view built and checked | all six checks pass (release run), each refuses its broken copy (CI trial of `60021da`) | `make handoff_checks`, `make test_handoff_checks` | met |
+
+### Release 1.1 targets
+
+These are the project's own figures for release 1.1; none of them is a
+sign-off limit. Standard-cell power is sign-off's per-instance power table
+at TT on the workload run, less the 40 SRAMs (`scripts/power_groups.py`).
+The 1.0 column is the run record *Third whole sign-off*, whose figures the
+release run repeated; the candidate column is trial G of the run record
+*Power recovery for release 1.1* (sign-off's checks named there, on the
+layout of a checkout of `bedcf60`, no whole run).
+
+| Target | 1.0 | 1.1 candidate (G) | State |
+|---|---|---|---|
+| Standard-cell power, at most 38.9 mW | 43.25 mW | 36.16 mW | met |
+| Cells after routing, at most 105,000 | 112,356 | 113,245 | open after three attempts; best 111,804 (trial B) |
+| Static drop, at most 2.7% per rail | 2.88% / 2.60% | 2.87% / 2.62% | open after three bump maps; best is 1.0's |
+| Setup WNS at SS, at least +10 ps | +17.5 ps | +16.7 ps | met |
+| Hold WNS at FF, at least +5 ps | +7.9 ps | +9.5 ps | met |
+| Insertion delay, at most 380 ps | 338.7 ps | 377.3 ps | met, 2.7 ps to spare |
+| SLVT share, at most 32% | 25.5% | 24.3% | met |
+| Latency, at most 15 cycles | 11 | 11 on RTL (final netlist not run) | met on RTL |
+| Mutants and coverage | 30/30, 18/20; 99.4% / 99.5% | 30/30, 18/20; 99.4% / 99.5% | met |
+| SIGNOFF PASS under the release bars | yes | not run | open |
+
+Block power as sign-off reports it (`power_mw`) is the per-instance table
+plus the limits' figure for each SRAM (16 x 1.5, 16 x 0.8 and 8 x 0.6 mW =
+41.6 mW): for 1.0, 147.47 mW = 62.62 mW of SRAM Liberty power + 41.6 mW of
+SRAM figures + 43.25 mW of standard cells. For the candidate: 98.77 mW in the table (62.61 mW SRAM Liberty power, 36.16 mW standard cells) plus the same 41.6 mW.
+
+What limits the open ones: the cells come mostly from buffers of the
+eligibility and matrix fan-out (about 10,000 of the repair buffers), and the
+group clock gates add repair and clock buffers for their early enables; the
+drop on `VDD` sits at the SRAM supply pins of the lane macro row, and of the
+bump maps tried only 1.0's keeps both rails under 3%.
 
 Known weaknesses: two mutants of the lanes' clock enable survive in sign-off,
 because they only clock idle lanes and change nothing at the ports, which is
@@ -140,7 +182,10 @@ sign-off.
 
 ## Open
 
-Nothing fails and `signoff/pending` is empty. These stand open at 1.0:
+The one list of open items is `tb/pending`. It is empty, as the release
+bars need: the locked copy's row `*` is dropped, which the lock allows.
+Release 1.1 is open until its release run (see its targets above). These
+stand open at 1.0:
 
 - Static drop: `VDD` reads 2.88%, within the 3% limit but over the 2.7% aim
   that keeps a margin for closure. Its worst point is an SRAM supply pin in
@@ -151,7 +196,9 @@ Nothing fails and `signoff/pending` is empty. These stand open at 1.0:
 - Timing and power through the SRAMs rest on their typical-only views and
   the limits' power figures, so they are estimates.
 - The power of the added cells is known (run record *Third whole
-  sign-off*) but not recovered.
+  sign-off*) but not recovered in 1.0; the 1.1 candidate recovers part of it.
 
-The RTL is frozen at commit `b214a56` (see the specification, section RTL
-freeze).
+The RTL was frozen at commit `b214a56` (see the specification, section RTL
+freeze) for release 1.0. Commits `7873b0d` and `bedcf60` change the lane's
+stage A for power, for the reason given in each commit and in the run
+record *Power recovery for release 1.1*.
