@@ -142,3 +142,12 @@ Slack is setup at SS with the functional constraints; hold is at FF.
      - 121 over the reserve, none short
      - 0
      - 16,336
+   * - 12_power_recovery, candidate G
+     - bedcf60
+     - sign-off's layout, timing, power and IR checks, no whole run
+     - +16.7 (sign-off)
+     - 0
+     - +9.5 (sign-off)
+     - 228 over the reserve
+     - 0
+     - 16,346
