@@ -151,3 +151,12 @@ Slack is setup at SS with the functional constraints; hold is at FF.
      - 228 over the reserve
      - 0
      - 16,346
+   * - 13_release_1_1
+     - bedcf60
+     - release run of caa56f3, SIGNOFF PASS (30 passed), views checked
+     - +16.7 (sign-off)
+     - 0
+     - +9.5 (sign-off)
+     - 228 over the reserve
+     - 0
+     - 16,346
