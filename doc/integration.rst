@@ -18,6 +18,17 @@ and its figures equal those of the third whole sign-off. ``make handoff``
 builds the views from that database, and every figure here can be read
 again from them.
 
+Release 1.1 (built from commit ``caa56f3``, run record *Release 1.1*) has
+the same ports, pins, outline, macros, supplies, bump map and scan chains;
+only the lanes' clock gating and the layout's buffering changed. Its views
+replace 1.0's. Where its figures differ from the 1.0 figures of this note,
+the Power and What is not signed off sections give them, and its timing,
+clock insertion and drop figures are in run record *Release 1.1*: setup
++16.7 ps at SS, hold +9.5 ps at FF, ``clk`` insertion in the views 268.6 to
+357.4 ps at SS, 203.2 to 278.7 ps at TT and 166.5 to 234.6 ps at FF, and
+static drop 2.87% on ``VDD`` and 2.62% on ``VSS``. Other figures below were
+not read again from the 1.1 views.
+
 Views and how to build them
 ===========================
 
@@ -227,7 +238,10 @@ Sign-off reports the block's power at TT, 0.7 V, on the workload run as
 own Liberty power (62.6 mW), the power figure that the specification's
 limits give each SRAM at full rate (16 x 1.5, 16 x 0.8 and 8 x 0.6 mW, 41.6
 mW in all), and the standard cells (43.3 mW: 21.1 mW in synthesized cells,
-12.2 mW in the clock tree and 9.2 mW in repair buffers). The SRAM parts are
+12.2 mW in the clock tree and 9.2 mW in repair buffers). For release 1.1
+it is 140.4 mW: 62.6 mW of SRAM Liberty power, the same 41.6 mW of SRAM
+figures, and 36.2 mW of standard cells (15.9 mW in synthesized cells, 9.9
+mW in the clock tree and 9.6 mW in repair buffers). The SRAM parts are
 estimates (typical-only views and the limits' figures); the chip's power
 budget should take the SRAM figures from the memory's own data where it
 has them.
@@ -348,11 +362,13 @@ What is not signed off
 Release 1.0 is signed off: ``make release`` from a clean checkout of commit
 ``36977fd`` gave SIGNOFF PASS under the release bars with nothing pending,
 the project's own checks passed, and every view above was built and passed
-its check. What the sign-off does not cover, or covers only as an estimate:
+its check. Release 1.1 is signed off the same way from commit ``caa56f3``
+(run record *Release 1.1*). What the sign-off does not cover, or covers
+only as an estimate:
 
 - Timing through the SRAMs rests on their typical-only views, with a 10%
   derate, and their power on the figures of the limits.
-- Static drop on ``VDD`` (2.88%) is above the 2.7% aim though within the 3%
+- Static drop on ``VDD`` (2.88% at 1.0, 2.87% at 1.1) is above the 2.7% aim though within the 3%
   limit; the drop of the chip's own grid down to the M9 pins comes on top.
 - DRC ran on 172 sampled windows of the die's 858; LVS traced metal and vias
   to the cells' pins and extracted no device, since ASAP7 has no LVS deck.

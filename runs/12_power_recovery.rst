@@ -242,5 +242,5 @@ SIGNOFF PASS under the release bars      yes            not run             open
 
 Not run on G: a whole sign-off (gatesim, equivalence, rtl, structure,
 crossings, DRC, LVS, parasitics, SDC and the rest), the scan shift and
-four-state checks of ``make checks``, and the hand-off views. Release 1.1
-is not built.
+four-state checks of ``make checks``, and the hand-off views. The release
+run of run record *Release 1.1*, on the same layout inputs, ran them all.
