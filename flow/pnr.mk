@@ -20,7 +20,7 @@ PICTURE_ENV = QT_QPA_PLATFORM=offscreen BUILD=$(BUILD) KIT=$(KIT)
 FLOORPLAN_SCRIPTS = flow/setup.tcl $(LAYOUT_HOOKS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
   flow/scan_swap.tcl flow/pdn.tcl flow/bumps.tcl
 
-.PHONY: floorplan place grt cts route final pictures check_floorplan test_check_floorplan check_clock test_check_clock check_vt test_check_vt
+.PHONY: floorplan place grt cts route final pictures check_floorplan test_check_floorplan check_clock test_check_clock check_vt test_check_vt check_bumps test_check_bumps
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 place: $(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.png
@@ -106,6 +106,22 @@ test_check_floorplan: $(PNR_DIR)/2_place.odb
 	  grep "^FAIL" $(PNR_DIR)/check_bad/$$bad.log; \
 	done
 	@echo "test_check_floorplan: both broken layouts refused"
+
+# Bump feed points: the committed copy that sign-off reads against the
+# floorplan's file, and the check itself on a copy with one point moved
+BUMPS_FILE = signoff/mersey_bvg.bumps.toml
+
+check_bumps: $(PNR_DIR)/1_floorplan.odb
+	scripts/check_bumps.sh $(PNR_DIR)/power_sources.toml $(BUMPS_FILE)
+
+test_check_bumps: $(PNR_DIR)/1_floorplan.odb
+	@mkdir -p $(PNR_DIR)/bumps_bad
+	sed '0,/\["M9", /s/\["M9", \([0-9]*\)\./["M9", 1\1./' $(BUMPS_FILE) > $(PNR_DIR)/bumps_bad/bumps.toml
+	@if scripts/check_bumps.sh $(PNR_DIR)/power_sources.toml $(PNR_DIR)/bumps_bad/bumps.toml \
+	    > $(PNR_DIR)/bumps_bad/check.log 2>&1 || ! grep -q "^FAIL bumps" $(PNR_DIR)/bumps_bad/check.log; then \
+	  echo "test_check_bumps: the copy with one point moved was not refused"; exit 1; \
+	fi
+	@head -n 4 $(PNR_DIR)/bumps_bad/check.log
 
 # Landing gate on the routed layout, and the gate itself on broken reports
 layout_gate: $(PNR_DIR)/final.odb

@@ -71,6 +71,8 @@ early_signoff() {
 floorplan_lane() {
     run_step floorplan_check make check_floorplan
     run_step floorplan_check_refuses make test_check_floorplan
+    run_step bumps_check make check_bumps
+    run_step bumps_check_refuses make test_check_bumps
 }
 clock_lane() {
     run_step clock_check make check_clock
@@ -105,7 +107,7 @@ for lane in floorplan_lane clock_lane gate_lane netlist_lane handoff_lane; do
 done
 wait "${pids[@]}"
 
-for name in floorplan_check floorplan_check_refuses clock_check clock_check_refuses \
+for name in floorplan_check floorplan_check_refuses bumps_check bumps_check_refuses clock_check clock_check_refuses \
             layout_gate layout_gate_refuses vt_check vt_check_refuses \
             netlist_checks netlist_checks_refuse \
             handoff_views handoff_checks handoff_checks_refuse function early_signoff; do
@@ -115,4 +117,4 @@ done
 echo
 echo "missed: ${missed[*]:-none}"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 21 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 23 ]

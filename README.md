@@ -151,13 +151,14 @@ which holds every tool command and option.
 | `make handoff` | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists, SDC, constraint notes and scan description in `build/handoff` |
 | `make handoff_checks` | one check for each hand-off view (`make test_handoff_checks` shows each refusing a broken copy) |
 | `make check_floorplan` | the own check of outline, macros, pins, chains and layers |
+| `make check_bumps` | the committed bump feed points that sign-off reads against the file that the floorplan writes |
 | `make check_lane_clock` | the lanes' clock enable against the specification's rule in every bench run |
 | `make pictures` | pictures of the placement, its congestion and the routed die |
 
 `make ci` runs `signoff run signoff/mersey_bvg.toml --only
 lock,design,bench,coverage,mutants`, the withdrawn-shape test, the lane clock
 check, synthesis, the layout at full size through detailed routing, fill and
-GDS, the floorplan, clock, SLVT-share and routed-layout checks, the scan
+GDS, the floorplan, bump feed point, clock, SLVT-share and routed-layout checks, the scan
 shift, four-state and equivalence checks of the final netlist, the hand-off
 views and their checks, each own check with its test on a broken input, and
 `signoff run --early` on the placed design. The function checks run beside
