@@ -189,7 +189,9 @@ include checks.mk
 # committed. The own checks run even when the command fails, and the target
 # fails if either does. It runs outside CI; its misses stand in
 # tb/pending, the one list of open items.
-# Three jobs keep the run near 27 GB, under the machine's 47 GB.
+# Jobs of the sign-off command. The machine has 47 GB: the release 1.0 run
+# used four jobs and peaked at 32.3 GB with two CI trials beside it; the
+# release 1.1 run used six, and its memory use was not logged.
 SIGNOFF_JOBS ?= 3
 SIGNOFF_MODE ?= --record
 
