@@ -3,31 +3,29 @@ Mersey-BVG integration notes
 ============================
 
 Mersey-BVG is handed over as a flat hard block, ``mersey_bvg``, on ASAP7. It
-holds about 112,000 cells and 40 SRAM macros, runs its core at 711 ps and is
+holds about 113,000 cells and 40 SRAM macros, runs its core at 711 ps and is
 timed at SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C). The market-data ASIC
 carries four of them, one per shard of 32 pairs, each with the feed normalizer
 and credit engine on its west side and the publisher on its east side. Its
 function is given in *Mersey-BVG specification* and its ports, records and
 registers in *Mersey-BVG interface*.
 
-Figures below come from release 1.0: the routed database that ``make
-release`` built from commit ``36977fd`` on a clean checkout with an empty
-build folder (run record *Release 1.0*), the layout that sign-off judged
-under its release bars. Its layout inputs are those of commit ``d08094d``,
-and its figures equal those of the third whole sign-off. ``make handoff``
-builds the views from that database, and every figure here can be read
-again from them.
+Figures below come from release 1.1, the current hand-off: the routed
+database that ``make release`` built from commit ``caa56f3`` on a clean
+checkout with an empty build folder (run record *Release 1.1*), the layout
+that sign-off judged under its release bars. ``make handoff`` builds the
+views from that database, and every figure here can be read again from
+them: the pin, clock insertion, SPEF and Liberty figures were read from the
+views that ``make handoff`` and ``make handoff_checks`` built from the same
+commit in a fresh build folder, whose layout gave the release run's flow
+report (113,245 cells, flow setup +8.0 ps).
 
-Release 1.1 (built from commit ``caa56f3``, run record *Release 1.1*) has
-the same ports, pins, outline, macros, supplies, bump map and scan chains;
-only the lanes' clock gating and the layout's buffering changed. Its views
-replace 1.0's. Where its figures differ from the 1.0 figures of this note,
-the Power and What is not signed off sections give them, and its timing,
-clock insertion and drop figures are in run record *Release 1.1*: setup
-+16.7 ps at SS, hold +9.5 ps at FF, ``clk`` insertion in the views 268.6 to
-357.4 ps at SS, 203.2 to 278.7 ps at TT and 166.5 to 234.6 ps at FF, and
-static drop 2.87% on ``VDD`` and 2.62% on ``VSS``. Other figures below were
-not read again from the 1.1 views.
+Release 1.0 (built from commit ``36977fd``, run record *Release 1.0*) has
+the same ports, outline, macros, supplies, bump map and scan chains; its
+pins lie on the same edges, some of them moved along their edge and
+``scan_en`` on M7 where 1.1 has it on M5, and otherwise only the lanes' clock gating
+and the layout's buffering differ.
+Where its figures differ, they are given beside 1.1's.
 
 Views and how to build them
 ===========================
@@ -103,16 +101,17 @@ Scan          the chains traced again in the layout's     a chain one flop
 ============  ==========================================  =====================
 
 The Liberty check compares every arc within 2 ps. Setup and hold agree within
-0.01 ps at all three corners, and clock-to-output within 1.2 ps at SS and
-0.7 ps at TT and FF, which is the error of interpolating the load tables.
+0.05 ps at all three corners, and clock-to-output within 1.12 ps at SS and
+0.67 ps at TT and FF, which is the error of interpolating the load tables.
 Note that an output pin of the abstract has a capacitance of its own (about
 4 fF, the port buffer's wire), which a timer adds to the external load, and
 the load tables start at that figure. Taken at the external load alone, the
-tables read up to 13.6 ps early.
+tables of release 1.0 read up to 13.6 ps early.
 
-Two drivers (``_08177_/CON`` in lane 1 and ``_09091_/CON`` in lane 4) have
-no parasitics because their nets reach no load and carry no wire. The SPEF
-check lists them and passes them.
+Three drivers (``_10613_/CON`` in lane 1, ``_11350_/CON`` in lane 6 and
+``_11119_/CON`` in lane 7; at 1.0 two, in lanes 1 and 4) have no parasitics
+because their nets reach no load and carry no wire. The SPEF check lists
+them and passes them.
 
 How to read the timing abstract
 -------------------------------
@@ -136,20 +135,24 @@ Pins
 
 The die is 321.57 x 258.12 um. Signal pins are 24 nm wide and lie on the die
 edge. Positions are along the edge from the south-west corner, in um, and come
-from the LEF abstract.
+from the LEF abstract (``scripts/pin_table.py`` on ``mersey_bvg.lef``).
 
 =========  ============================================  =======  ============  ==========
 Edge       Pins                                          Count    From, to      Layers
 =========  ============================================  =======  ============  ==========
 west       ``bk_valid``, ``bk_data``, ``bk_ready``       66       193.8, 199.7  M4, M6
-west       ``cu_valid``, ``cu_data``, ``cu_ready``       130      196.1, 238.9  M4, M6
-east       ``vw_valid``, ``vw_data``, ``vw_ready``       426      193.8, 233.2  M4, M6
-north      ``rst_n``                                     1        157.84        M5
+west       ``cu_valid``, ``cu_data``, ``cu_ready``       130      196.3, 239.1  M4, M6
+east       ``vw_valid``, ``vw_data``, ``vw_ready``       426      193.8, 232.1  M4, M6
+north      ``rst_n``                                     1        160.72        M5
 north      ``clk``                                       1        160.76        M5
-south      ``pclk``, ``presetn``, ``apb_*``              81       90.0, 229.7   M5, M7
-south      ``scan_en``                                   1        141.97        M7
+south      ``pclk``, ``presetn``, ``apb_*``              83       90.0, 229.7   M5, M7
+south      ``scan_en``                                   1        152.08        M5
 south      ``scan_in``, ``scan_out``                     34       229.8, 231.6  M5, M7
 =========  ============================================  =======  ============  ==========
+
+At release 1.0 the ``cu`` group ran from 196.1 to 238.9 um, the ``vw``
+group to 233.2 um, ``rst_n`` lay at 157.84 um and ``scan_en`` at 141.97 um
+on M7; the other groups are as above.
 
 The west and east pins sit above the level store, which fills M6 along the
 rest of those edges with its crossing nets. ``apb_wdata`` runs from the APB
@@ -172,15 +175,23 @@ flops and SRAMs, without derates and with extracted parasitics. ``make handoff``
 each corner into ``mersey_bvg.constraints.rst``, and the abstract carries the
 latency as its clock tree arcs.
 
-======  =====  ============  ==============  ============
-Corner  Clock  Sinks         Earliest (ps)   Latest (ps)
-======  =====  ============  ==============  ============
-SS      clk    16,156 flops  251.9           313.7
-SS      clk    40 SRAMs      260.2           308.5
-SS      pclk   61 flops      142.2           150.3
-TT      clk    16,156 flops  191.3           239.8
-FF      clk    16,156 flops  155.6           200.6
-======  =====  ============  ==============  ============
+======  =====  ============  ==============  ============  =====================
+Corner  Clock  Sinks         Earliest (ps)   Latest (ps)   Release 1.0 (ps)
+======  =====  ============  ==============  ============  =====================
+SS      clk    16,156 flops  268.6           357.4         251.9 to 313.7
+SS      clk    40 SRAMs      277.9           321.5         260.2 to 308.5
+SS      pclk   61 flops      143.9           155.8         142.2 to 150.3
+TT      clk    16,156 flops  203.2           278.7         191.3 to 239.8
+TT      clk    40 SRAMs      207.7           241.8         196.6 to 230.8
+TT      pclk   61 flops      110.9           119.8         109.1 to 115.8
+FF      clk    16,156 flops  166.5           234.6         155.6 to 200.6
+FF      clk    40 SRAMs      168.3           197.9         159.6 to 191.7
+FF      pclk   61 flops      91.5            100.3         90.4 to 96.9
+======  =====  ============  ==============  ============  =====================
+
+The latest ``clk`` sink of 1.1 at every corner is a makers register behind
+a lane group's clock gate (``g_lane[0].u_lane.g_group[6].stage_a_makers[62]``).
+The flops' spread at SS is 89 ps, against 62 ps at 1.0.
 
 Port budgets
 ============
@@ -234,14 +245,14 @@ Power
 =====
 
 Sign-off reports the block's power at TT, 0.7 V, on the workload run as
-147.5 mW for release 1.0. That figure is the sum of three parts: the SRAMs'
+140.4 mW for release 1.1. That figure is the sum of three parts: the SRAMs'
 own Liberty power (62.6 mW), the power figure that the specification's
 limits give each SRAM at full rate (16 x 1.5, 16 x 0.8 and 8 x 0.6 mW, 41.6
-mW in all), and the standard cells (43.3 mW: 21.1 mW in synthesized cells,
-12.2 mW in the clock tree and 9.2 mW in repair buffers). For release 1.1
-it is 140.4 mW: 62.6 mW of SRAM Liberty power, the same 41.6 mW of SRAM
-figures, and 36.2 mW of standard cells (15.9 mW in synthesized cells, 9.9
-mW in the clock tree and 9.6 mW in repair buffers). The SRAM parts are
+mW in all), and the standard cells (36.2 mW: 15.9 mW in synthesized cells,
+9.9 mW in the clock tree and 9.6 mW in repair buffers). For release 1.0 it
+was 147.5 mW: the same 62.6 and 41.6 mW of the SRAMs, and 43.3 mW of
+standard cells (21.1 mW in synthesized cells, 12.2 mW in the clock tree and
+9.2 mW in repair buffers). The SRAM parts are
 estimates (typical-only views and the limits' figures); the chip's power
 budget should take the SRAM figures from the memory's own data where it
 has them.
@@ -260,8 +271,9 @@ derived in *Mersey-BVG specification*, section Static drop. Each bump feeds
 every strap of its net under its pad. The chip must place bumps over the block
 at least that densely, or the drop must be analysed again on the chip's real
 bump sites. On that array, with the workload run's activity at TT and 0.7 V,
-sign-off measured a static drop of 2.88% on ``VDD`` and 2.60% on ``VSS``,
-against a limit of 3% per rail. Both worst points are SRAM supply pins in the
+sign-off measured a static drop of 2.87% on ``VDD`` and 2.62% on ``VSS``
+at release 1.1 (2.88% and 2.60% at 1.0), against a limit of 3% per rail.
+Both worst points are SRAM supply pins in the
 lane macro row along the north edge. The chip's own grid adds to this, so
 its drop down to the M9 pins must stay small.
 
