@@ -70,3 +70,46 @@ of the layout; the router's own check in the routing item found no marker.
 The record check needs ``runs/signoff.csv``, which only a run with
 ``--record`` writes. All five failures stand in ``signoff/pending``, written
 after the run, so its verdict reads FAIL and not OPEN.
+
+Worst paths
+-----------
+
+The run folder of this run is gone, so its timing reports were made again:
+``signoff run signoff/mersey_bvg.toml --only slack`` (sign-off 1.6d, four
+jobs, 40 minutes) on the layout that ``make final`` rebuilt from commit
+``b701ad9`` in a fresh build folder on 2026-12-23. Its flow report gives
+the recorded flow setup (+5.0 ps) and 112,350 cells, and the slack check
+read the recorded figures exactly (setup 0.007106 ns, hold 0.008986 ns).
+``scripts/worst_paths.py`` on its reports (each holds the five worst paths
+of each path group; setup at SS and hold at FF over both modes, a path that
+both modes report listed once, register names without synthesis's suffixes
+and the end with the pin that the path reaches)::
+
+    setup at SS
+     Slack ps  Modes       Unit               Start -> end
+          7.1  func        u_credit           cu_valid -> u_credit.head[89] D
+         14.3  func        u_credit           cu_valid -> u_credit.head[102] D
+         15.8  func,shift  u_ingress          bk_valid -> u_ingress.head[53] D
+         16.4  func        u_credit           cu_valid -> u_credit.head[111] D
+         16.8  func        u_credit           cu_valid -> u_credit.head[93] D
+    hold at FF
+          9.0  func,shift  u_regs             scan_in[16] -> u_regs.word_q[8] SI
+          9.2  func,shift  u_ingress          u_ingress.g_anchor[2].live[17] -> u_ingress.g_anchor[0].live[17] SI
+          9.6  func,shift  g_lane[6].u_lane   g_lane[6].u_lane.stage_a_hit[49] -> g_lane[6].u_lane.stage_a_hit[36] SI
+          9.8  func,shift  u_ingress          u_ingress.g_anchor[13].live[17] -> u_ingress.g_anchor[12].shadow[17] SI
+          9.9  func,shift  u_ingress          u_ingress.g_anchor[8].shadow[29] -> u_ingress.g_anchor[0].shadow[24] SI
+
+What limits them: the setup paths start at the ``cu_valid`` and ``bk_valid``
+ports, whose budgets let them arrive 355 and 285 ps after the registers'
+mean clock arrival, and end at the credit and ingress units' head
+registers (shift mode times the same ``bk_valid`` path against its 711 ps
+bound, at +38.5 ps). The worst spends 263 ps
+from the port to the register: the port buffer, the head update's enable
+logic (an OA21x2 to 9 loads, two inverters and a buffer to 11, an AO332)
+and two hold buffers of 61 ps together, which hold repair put on the same
+path because the port's hold budget is 0; the register's clock arrives 48
+ps before the mean. The five hold paths all end at a scan flop's scan
+input: four are hops of a chain from one flop's QN to its neighbour's SI,
+and the first is the ``scan_in[16]`` port into the first flop of the
+``pclk`` chain. Hold repair pads them to the flow's 10 ps margin in its own
+timing, and sign-off reads them up to 1.0 ps under it.

@@ -59,21 +59,30 @@ shift  FF      331.1  464.5         9.5   47.8
 Worst paths
 -----------
 
-``scripts/worst_paths.py`` on this run's timing reports (each report holds
-the five worst paths of each path group; setup at SS, hold at FF, over both
-modes)::
+``scripts/worst_paths.py`` on timing reports of this layout (each report
+holds the five worst paths of each path group; setup at SS and hold at FF
+over both modes, a path that both modes report listed once, register names
+without synthesis's suffixes and the end with the pin that the path
+reaches). The release run's folder is gone, so the reports were made again
+by ``signoff run signoff/mersey_bvg.toml --only slack`` (sign-off 1.6d, four
+jobs, 42 minutes) on the layout that ``make final`` rebuilt from commit
+``caa56f3`` in a fresh build folder on 2026-12-23; its flow report equals
+the release run's (113,245 cells, flow setup +8.0 ps), and the slack check
+read the release figures exactly (setup 0.016657 ns, hold 0.009513 ns)::
 
     setup at SS
-     Slack ps  Mode   Unit               Start -> end
-         16.7  func   g_lane[0].u_lane   u_level_store.g_macro[3].matrix_slice[240] -> g_lane[0].u_lane.g_group[1].u_group_gate.u_icg
-         19.6  func   g_lane[5].u_lane   g_lane[5].u_lane.input_elig[37] -> g_lane[5].u_lane.g_group[5].stage_a_makers[60]
-         20.1  func   g_lane[7].u_lane   g_lane[7].u_lane.input_elig[0] -> g_lane[7].u_lane.g_group[3].u_group_gate.u_icg
-         20.2  func   g_lane[1].u_lane   g_lane[1].u_lane.input_elig[38] -> g_lane[1].u_lane.g_group[3].u_group_gate.u_icg
-         22.4  func   g_lane[2].u_lane   g_lane[2].u_lane.stage_b_chunk_count[13][0] -> g_lane[2].u_lane.result[33]
+     Slack ps  Modes       Unit               Start -> end
+         16.7  func        g_lane[0].u_lane   u_level_store.g_macro[3].matrix_slice[240] -> g_lane[0].u_lane.g_group[1].u_group_gate.u_icg ENA
+         19.6  func        g_lane[5].u_lane   g_lane[5].u_lane.input_elig[37] -> g_lane[5].u_lane.g_group[5].stage_a_makers[60] D
+         20.1  func        g_lane[7].u_lane   g_lane[7].u_lane.input_elig[0] -> g_lane[7].u_lane.g_group[3].u_group_gate.u_icg ENA
+         20.2  func        g_lane[1].u_lane   g_lane[1].u_lane.input_elig[38] -> g_lane[1].u_lane.g_group[3].u_group_gate.u_icg ENA
+         22.4  func        g_lane[2].u_lane   g_lane[2].u_lane.stage_b_chunk_count[13][0] -> g_lane[2].u_lane.result[33] D
     hold at FF
-          9.5  func   u_regs             u_regs.wdata_q -> u_regs.apb_rdata[0]   (shift: the same)
-         10.1  func   u_ingress          u_ingress.g_anchor[27].shadow[3] -> u_ingress.g_anchor[24].shadow[22]   (shift: the same)
-         10.2  func   u_ingress          u_ingress.g_anchor[2].shadow[30] -> u_ingress.g_anchor[13].live[30]
+          9.5  func,shift  u_regs             u_regs.wdata_q -> u_regs.apb_rdata[0] SI
+         10.1  func,shift  u_ingress          u_ingress.g_anchor[27].shadow[3] -> u_ingress.g_anchor[24].shadow[22] SI
+         10.2  func,shift  u_ingress          u_ingress.g_anchor[2].shadow[30] -> u_ingress.g_anchor[13].live[30] SI
+         10.3  func,shift  u_ingress          u_ingress.g_anchor[18].shadow[5] -> u_ingress.g_anchor[18].live[5] SI
+         10.5  func,shift  u_ingress          u_ingress.g_anchor[0].shadow[26] -> u_ingress.g_anchor[2].shadow[1] SI
 
 What limits them: four of the five setup paths end at a lane group's clock
 gate or at a register behind it. A group's enable is the OR of its 512
@@ -81,9 +90,10 @@ eligibility and matrix terms, fed by the eligibility register fan-out and
 the level-store matrix broadcast, and it must reach the gate's enable pin
 before the gate's clock, which the tree delivers earlier than the
 registers' clock. The fifth is stage B's chunk count into the lane result.
-The hold paths are short register-to-register paths (the APB write data
-into the read register, and neighbouring anchor shadows in ingress), padded
-to the flow's 10 ps hold margin and read 0.5 ps under it.
+The five hold paths all end at a scan flop's scan input: they are hops of a
+chain from one flop's QN to its neighbour's SI over a short wire, which
+sign-off times in both modes. Hold repair pads them to the flow's 10 ps
+margin in its own timing, and sign-off reads them up to 0.5 ps under it.
 
 Other figures
 -------------

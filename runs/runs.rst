@@ -4,6 +4,12 @@ Runs
 Each row is a run that decided something; its record is beside this file.
 Slack is setup at SS with the functional constraints; hold is at FF.
 
+The worst paths in the whole sign-off records (07, 09, 10, 11 and 13) come
+from slack-only sign-off runs of 2026-12-23 on their layouts, rebuilt by
+``make final`` from commits ``b701ad9``, ``36977fd`` (for 09, 10 and 11,
+whose layout inputs are the same) and ``caa56f3``; each run read the
+recorded setup and hold slack exactly.
+
 .. list-table::
    :header-rows: 1
 

@@ -126,7 +126,8 @@ derate.
 | Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF at SS, TT and FF, SDC by mode, constraint notes, scan description: built, each check passes | the same views: built, each check passes |
 | Power (`power_mw`, TT, workload run) | 147.5 mW, 43.3 mW of it standard cells | 140.4 mW, 36.2 mW of it standard cells |
 | Run record | *Release 1.0* | *Release 1.1* |
-| Integration notes | *Mersey-BVG integration notes* (in `doc/`), with the pin map, clocks, resets, port budgets, supplies, scan and what is not signed off | the same notes, with the power composition and the SRAM cells that the GDS holds as outlines |
+| Worst paths | five setup paths at SS and five hold paths at FF in run record *Release 1.0* (from a slack-only run on the rebuilt layout, equal figures) | the same in run record *Release 1.1* |
+| Integration notes | *Mersey-BVG integration notes* (in `doc/`), with the pin map, clocks, resets, port budgets, supplies, scan and what is not signed off | the same notes, now with 1.1's figures and 1.0's beside them, the power composition and the SRAM cells that the GDS holds as outlines |
 
 No tag marks either release: each is named by the commit it was built from.
 
@@ -216,9 +217,6 @@ figures from the release 1.1 run:
   B12); `make check_lane_clock` covers the rule that they break.
 - Timing and power through the SRAMs rest on their typical-only views and
   the limits' power figures, so they are estimates.
-- The whole sign-off records of 1.0 (*Third whole sign-off*, *Release 1.0*)
-  list no worst paths: their run folders are gone. The records of 1.1 list
-  them.
 
 The RTL was frozen at commit `b214a56` (see the specification, section RTL
 freeze) for release 1.0. Commits `7873b0d` and `bedcf60` change the lane's
