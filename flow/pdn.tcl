@@ -14,6 +14,29 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset 2.7
+# Lane macro row, trial H (LANE_ROW_STRAPS=1; off in the released layout):
+# VDD straps on M6 every 5.4 um, not 10.8. The lane SRAMs' current reaches
+# M6 only through the M5 straps that cross them, and with 10.8 um between
+# VDD straps the M5 runs between them, and past the last one to the macros'
+# top edge, set the block's worst VDD drop (the specification, section
+# Below M8). The added straps lie halfway between the core pattern's VSS and
+# VDD straps, from the row's south edge to the core's top.
+if {[info exists ::env(LANE_ROW_STRAPS)] && $::env(LANE_ROW_STRAPS) eq "1"} {
+  set lane_row_lly {}
+  foreach inst [$block getInsts] {
+    if {[string match {g_lane*u_macro} [$inst getName]]} {
+      set y [expr {double([[$inst getBBox] yMin]) / $dbu}]
+      if {$lane_row_lly eq {} || $y < $lane_row_lly} { set lane_row_lly $y }
+    }
+  }
+  if {$lane_row_lly eq {}} { error "pdn: no lane macro found" }
+  set lane_m6_first [expr {ceil(($lane_row_lly - $core_lly - 5.4) / 10.8 - 1e-6)}]
+  set lane_m6_offset [expr {5.4 + 10.8 * $lane_m6_first}]
+  set lane_m6_count [expr {int(floor(($core_ury - 0.144 - $core_lly - $lane_m6_offset) / 10.8 + 1e-6)) + 1}]
+  puts "pdn: lane row from y = $lane_row_lly um, $lane_m6_count added VDD straps on M6 from offset $lane_m6_offset um"
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset $lane_m6_offset \
+    -number_of_straps $lane_m6_count -nets VDD
+}
 add_pdn_stripe -grid core -layer M7 -width 0.288 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.8 -offset 5.4

@@ -4,6 +4,10 @@
 # layout tool with its thread count) and OPENROAD (for pictures and checks).
 
 PLACE_DENSITY ?= 0.6
+# Trial H of the run record "Supply drop: VDD straps over the lane row":
+# 1 adds VDD straps on M6 over the lane macro row (flow/pdn.tcl). Off in
+# the released layout, which keeps its timing margin.
+LANE_ROW_STRAPS ?= 0
 PNR_DIR = $(BUILD)/pnr
 NETLIST ?= $(BUILD)/synth/mersey_bvg.v
 KIT ?= $(BUILD)/kit
@@ -13,7 +17,7 @@ FUNC_SDC ?= constraints/mersey_bvg_func.sdc
 LAYOUT_HOOKS = tools/layout_hooks.tcl
 PNR_ENV = BUILD=$(BUILD) KIT=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
   NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) \
-  PLACE_DENSITY=$(PLACE_DENSITY) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+  PLACE_DENSITY=$(PLACE_DENSITY) LANE_ROW_STRAPS=$(LANE_ROW_STRAPS) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 CHECK_ENV = BUILD=$(BUILD) KIT=$(KIT) LIMITS=signoff/mersey_bvg.limits.toml
 PICTURE_ENV = QT_QPA_PLATFORM=offscreen BUILD=$(BUILD) KIT=$(KIT)
 
@@ -29,10 +33,10 @@ cts: $(PNR_DIR)/4_cts.odb
 route: $(PNR_DIR)/5_route.odb
 final: $(PNR_DIR)/final.gds
 
-# The placement density is stamped, so that changing it rebuilds the
-# layout.
+# The placement density and the lane row straps are stamped, so that
+# changing them rebuilds the layout.
 $(PNR_DIR)/settings.stamp: FORCE | $(PNR_DIR)/
-	@$(call content_stamp,,density=$(PLACE_DENSITY))
+	@$(call content_stamp,,density=$(PLACE_DENSITY)$(if $(filter 1,$(LANE_ROW_STRAPS)), lane_row_straps=1))
 
 $(PNR_DIR)/1_floorplan.odb: $(NETLIST) $(FUNC_SDC) $(KIT)/macros.txt $(FLOORPLAN_SCRIPTS) $(PNR_DIR)/settings.stamp
 	$(PNR_ENV) $(PNR) flow/floorplan.tcl > $(PNR_DIR)/1_floorplan.log 2>&1 \
