@@ -166,3 +166,12 @@ recorded setup and hold slack exactly.
      - 228 over the reserve
      - 0
      - 16,346
+   * - 14_lane_row_straps, trial H
+     - bedcf60
+     - sign-off's IR and slack checks on 1.1's layout with VDD straps over the lane row; not adopted
+     - +7.2 (sign-off)
+     - 0
+     - +8.7 (sign-off)
+     - 124 over the reserve
+     - 0
+     - 16,705 with taps, flow's figure (1.1: 16,558)

@@ -73,14 +73,15 @@ sign-off limit. Standard-cell power is sign-off's per-instance power table
 at TT on the workload run, less the 40 SRAMs (`scripts/power_groups.py`).
 The 1.0 column is the run record *Third whole sign-off*, whose figures the
 1.0 release run repeated; the 1.1 column is the release run of run record
-*Release 1.1*. The attempts behind it are in run record *Power recovery
-for release 1.1* (trials A to G).
+*Release 1.1*. The attempts behind it are in run records *Power recovery
+for release 1.1* (trials A to G) and *Supply drop: VDD straps over the lane
+row* (trial H).
 
 | Target | 1.0 | 1.1 | State |
 |---|---|---|---|
 | Standard-cell power, at most 38.9 mW | 43.25 mW | 36.16 mW | met (-16.4%) |
 | Cells after routing, at most 105,000 | 112,356 | 113,245 | open after three attempts; best 111,804 (trial B) |
-| Static drop, at most 2.7% per rail | 2.88% / 2.60% | 2.87% / 2.62% | open after three bump maps; best is 1.0's |
+| Static drop, at most 2.7% per rail | 2.88% / 2.60% | 2.87% / 2.62% | open after three attempts (two bump maps, trial H's straps, which meet it at 2.42% / 2.61% but leave setup at +7.2 ps) |
 | Setup WNS at SS, at least +10 ps | +17.5 ps | +16.7 ps | met |
 | Hold WNS at FF, at least +5 ps | +7.9 ps | +9.5 ps | met |
 | Insertion delay, at most 380 ps | 338.7 ps | 377.3 ps | met, 2.7 ps to spare |
@@ -102,7 +103,11 @@ What limits the open ones: the cells come mostly from buffers of the
 eligibility and matrix fan-out (9,792 of the 16,126 repair buffers at 1.0),
 and the group clock gates add repair and clock buffers for their early
 enables; the drop on `VDD` sits at the SRAM supply pins of the lane macro
-row, and of the three bump maps tried only 1.0's keeps both rails under 3%.
+row, whose current reaches M6 through thin M5 straps with 10.8 um between
+`VDD`'s M6 straps. Trial H's straps halve that spacing over the row and
+meet the drop target on both rails, but that layout's repairs left the
+credit and ingress input paths at +7.2 ps of setup, under the +10 ps
+target, so 1.1 keeps its grid.
 
 Known weaknesses: two mutants of the lanes' clock enable survive in sign-off,
 because they only clock idle lanes and change nothing at the ports, which is
@@ -211,7 +216,14 @@ figures from the release 1.1 run:
   `VDD` over the 2.7% target. Its worst point is an SRAM supply pin in the
   lane row at y = 244 um, between bump rows at y = 229 um (`VDD`) and 254
   um (`VSS`). Two other bump maps were tried for 1.1; each moved the other
-  rail over 3%, so 1.0's map stays.
+  rail over 3%, so 1.0's map stays. The cause below the bumps is the M5
+  run from the lane SRAMs to `VDD`'s M6 straps, 10.8 um apart, with the
+  last one 8.2 um below the macros' top edge. `make final
+  LANE_ROW_STRAPS=1` adds `VDD` M6 straps over the row (trial H): 2.42% /
+  2.61% in sign-off's IR check, no M7 strap and no overflow, but setup at
+  SS fell to +7.2 ps at the credit unit's input paths and cells rose to
+  114,369, so it is not in release 1.1 (run record *Supply drop: VDD straps
+  over the lane row*).
 - Clock insertion: 377.3 ps against 380 ps, 2.7 ps to spare (1.0 had 41.3
   ps). The lane group clock gates put another gate level on the makers
   registers' clock path.
