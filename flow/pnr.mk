@@ -68,6 +68,27 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb flow/gds_merge.py
 	KIT=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(PNR_DIR) $(GDS_MERGE) -r flow/gds_merge.py \
 	  > $(PNR_DIR)/gds_merge.log 2>&1 || { tail -20 $(PNR_DIR)/gds_merge.log; exit 1; }
 
+# Trial H2 of the run record "Supply drop: VDD straps over the lane row":
+# the same straps added to the routed layout by ECO, in a folder of its
+# own; the released layout in PNR_DIR is left as it is. Sign-off judges it
+# with -D layout=$(STRAPS_PNR_DIR).
+STRAPS_BUILD = $(BUILD)/lane_straps
+STRAPS_PNR_DIR = $(STRAPS_BUILD)/pnr
+STRAPS_ENV = $(subst BUILD=$(BUILD) ,BUILD=$(STRAPS_BUILD) ,$(PNR_ENV))
+
+.PHONY: lane_straps_eco
+lane_straps_eco: $(STRAPS_PNR_DIR)/final.gds
+
+$(STRAPS_PNR_DIR)/final.gds: $(PNR_DIR)/5_route.odb flow/eco_lane_straps.tcl flow/final.tcl flow/report.tcl flow/gds_merge.py
+	mkdir -p $(STRAPS_PNR_DIR)
+	cp $(PNR_DIR)/5_route.odb $(STRAPS_PNR_DIR)/5_route.odb
+	$(STRAPS_ENV) $(PNR) flow/eco_lane_straps.tcl > $(STRAPS_PNR_DIR)/eco.log 2>&1 \
+	  || { tail -20 $(STRAPS_PNR_DIR)/eco.log; exit 1; }
+	$(STRAPS_ENV) $(PNR) flow/final.tcl > $(STRAPS_PNR_DIR)/final.log 2>&1 \
+	  || { tail -20 $(STRAPS_PNR_DIR)/final.log; exit 1; }
+	KIT=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(STRAPS_PNR_DIR) $(GDS_MERGE) -r flow/gds_merge.py \
+	  > $(STRAPS_PNR_DIR)/gds_merge.log 2>&1 || { tail -20 $(STRAPS_PNR_DIR)/gds_merge.log; exit 1; }
+
 # Clock tree check of the final layout, and of the check itself on the
 # tree with a limit it cannot meet
 CLOCK_CHECK_ENV = KIT=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) FUNC_SDC=$(FUNC_SDC)
