@@ -383,8 +383,9 @@ only as an estimate:
 - Static drop on ``VDD`` (2.88% at 1.0, 2.87% at 1.1) is above the 2.7% aim
   though within the 3% limit; the drop of the chip's own grid down to the M9
   pins comes on top. More ``VDD`` straps on M6 over the lane row bring it to
-  2.42% (run record *Supply drop: VDD straps over the lane row*), but that
-  layout is not released.
+  2.42% in a new layout and 2.51% when added to 1.1's routed layout by ECO
+  (run record *Supply drop: VDD straps over the lane row*); neither layout
+  is released.
 - DRC ran on 172 sampled windows of the die's 858; LVS traced metal and vias
   to the cells' pins and extracted no device, since ASAP7 has no LVS deck.
 - Two control mutants of the lanes' clock enable survive in sign-off; the

@@ -6,7 +6,10 @@ at most 2.7% on each rail, after the two bump maps of run record *Power
 recovery for release 1.1* (trials B and F). It meets the drop target on
 both rails, but costs 9.5 ps of the setup margin (sign-off +7.2 ps against
 the target of at least +10 ps) and 1,124 cells, so release 1.1 keeps its
-grid and the target stays open at 1.1.
+grid and the target stays open at 1.1. Trial H2 adds the same straps to
+release 1.1's routed layout by ECO: it meets the drop target with 1.1's
+timing, cells and power unchanged in sign-off's IR and slack checks, but
+no whole sign-off has judged it, so it is not released.
 
 Cause
 -----
@@ -39,8 +42,10 @@ five more ``VDD`` straps on M6, 0.288 um wide, at y = 211.68 + 10.8 k um
 (k = 0 to 4), halfway between the core pattern's ``VSS`` and ``VDD``
 straps, from the lane row's south edge to the core's top, over the full
 core width. The grid generator puts 295 more M5 to M6 and 145 more M6 to M7
-vias on them. No M7 strap is added (59 M7 straps before and after), and the
-bump map is unchanged (``make check_bumps`` passes).
+vias on them, and draws the ``VDD`` M7 straps on along their own tracks
+from y = 250.28 to 255.02 um to meet the top one. No M7 strap is added (59
+M7 straps before and after, on the same tracks), and the bump map is
+unchanged (``make check_bumps`` passes).
 
 Results
 -------
@@ -95,6 +100,56 @@ Not adopted for 1.1: the setup margin target (at least +10 ps at SS) is
 missed, and cells rise further from the 105,000 target. The drop target
 therefore stays open at 1.1 after three attempts (two bump maps and these
 straps). The straps themselves cost no M7 track and no overflow, and they
-meet the target on both rails; taking them into a later release needs the
-credit and ingress input paths' setup margin back first, and then a whole
-sign-off of that layout.
+meet the target on both rails; taking them into a later release this way
+needs the credit and ingress input paths' setup margin back first. Trial
+H2 below adds them to the routed layout instead.
+
+Trial H2: the straps by ECO on the routed layout
+------------------------------------------------
+
+``make lane_straps_eco`` (``flow/eco_lane_straps.tcl``) copies release
+1.1's routed database (``5_route.odb`` of the default layout) into
+``build/lane_straps`` and adds the same five ``VDD`` M6 straps, with 256 M5
+to M6 and 145 M6 to M7 vias, and the ``VDD`` M7 straps drawn on to the top
+strap as the grid generator draws them. It takes the wires off the 174
+signal nets that have an M6 shape or an M5-M6 or M6-M7 via within the
+straps' spacing, or an M7 shape where the M7 straps were drawn on (5 of
+them clock nets, the clock pin's own net among them), and routes those
+nets again with incremental global and detailed routing; no cell moves or
+changes. Fill, the final views and the
+GDS follow as for the main layout. Detailed routing ended with 0
+violations; two builds of it, the second by ``make lane_straps_eco`` with
+the script as committed in ``7cdccde``, wrote the same final DEF.
+
+Sign-off's IR and slack checks on it (``signoff run signoff/mersey_bvg.toml
+-j 6 -D layout=build/lane_straps/pnr --only ir,slack``, 69 minutes) and the
+own clock and SLVT checks:
+
+=====================================  ================  ================
+Figure                                 1.1 (G)           H2
+=====================================  ================  ================
+Drop ``VDD`` (sign-off)                2.87% (20.1 mV)   2.51% (17.5 mV)
+Drop ``VSS`` (sign-off)                2.62% (18.3 mV)   2.62% (18.3 mV)
+Setup WNS at SS (sign-off)             +16.7 ps          +16.7 ps
+Hold WNS at FF (sign-off)              +9.5 ps           +9.5 ps
+Flow setup / hold                      +8.0 / +9.4 ps    +8.0 / +9.4 ps
+Cells after routing                    113,245           113,245
+Clock insertion, latest                377.3 ps          373.9 ps
+SLVT share                             24.3%             24.3%
+Standard-cell power                    36.16 mW          36.16 mW
+Router DRC markers                     0                 0
+=====================================  ================  ================
+
+The worst pins are those of 1.1 (``VDD`` at ``g_lane[1].u_lane.u_elig0``,
+``VSS`` at ``g_lane[4].u_lane.u_sub``), and the five worst setup and hold
+paths are 1.1's with the same slack. The clock insertion fell by 3.4 ps at
+every sink because the clock pin's net, which enters from the north edge
+through the lane row, was among those routed again. H2 reads 0.09 points more ``VDD`` drop
+than H, which has 39 more M5 to M6 vias from the grid generator. Drop maps:
+``img/ir_vdd_h2.png`` and ``img/ir_vss_h2.png``.
+
+H2 meets every release 1.1 target that 1.1 meets, and the drop target as
+well. It is not released: sign-off's checks of the drawn layout (DRC, LVS,
+routing, electrical) and a whole run under the release bars have not
+judged it here, and the hand-off views were not built from it.
+

@@ -175,3 +175,12 @@ recorded setup and hold slack exactly.
      - 124 over the reserve
      - 0
      - 16,705 with taps, flow's figure (1.1: 16,558)
+   * - 14_lane_row_straps, trial H2
+     - bedcf60
+     - sign-off's IR and slack checks on 1.1's routed layout with the straps added by ECO; not released
+     - +16.7 (sign-off)
+     - 0
+     - +9.5 (sign-off)
+     - no new global route (174 nets routed again)
+     - 0
+     - 16,558 with taps, flow's figure (as 1.1)

@@ -81,7 +81,7 @@ row* (trial H).
 |---|---|---|---|
 | Standard-cell power, at most 38.9 mW | 43.25 mW | 36.16 mW | met (-16.4%) |
 | Cells after routing, at most 105,000 | 112,356 | 113,245 | open after three attempts; best 111,804 (trial B) |
-| Static drop, at most 2.7% per rail | 2.88% / 2.60% | 2.87% / 2.62% | open after three attempts (two bump maps, trial H's straps, which meet it at 2.42% / 2.61% but leave setup at +7.2 ps) |
+| Static drop, at most 2.7% per rail | 2.88% / 2.60% | 2.87% / 2.62% | open at 1.1 after three attempts (two bump maps, trial H's straps, which meet it at 2.42% / 2.61% but leave setup at +7.2 ps); the same straps added by ECO (trial H2) meet it at 2.51% / 2.62% with 1.1's timing, not released |
 | Setup WNS at SS, at least +10 ps | +17.5 ps | +16.7 ps | met |
 | Hold WNS at FF, at least +5 ps | +7.9 ps | +9.5 ps | met |
 | Insertion delay, at most 380 ps | 338.7 ps | 377.3 ps | met, 2.7 ps to spare |
@@ -107,7 +107,10 @@ row, whose current reaches M6 through thin M5 straps with 10.8 um between
 `VDD`'s M6 straps. Trial H's straps halve that spacing over the row and
 meet the drop target on both rails, but that layout's repairs left the
 credit and ingress input paths at +7.2 ps of setup, under the +10 ps
-target, so 1.1 keeps its grid.
+target, so 1.1 keeps its grid. Added to 1.1's routed layout by ECO (trial
+H2), the straps meet the drop target and leave setup, hold, cells and
+power as at 1.1 in sign-off's IR and slack checks; no whole sign-off has
+judged that layout yet.
 
 Known weaknesses: two mutants of the lanes' clock enable survive in sign-off,
 because they only clock idle lanes and change nothing at the ports, which is
@@ -158,6 +161,7 @@ which holds every tool command and option.
 | `make handoff_checks` | one check for each hand-off view (`make test_handoff_checks` shows each refusing a broken copy) |
 | `make check_floorplan` | the own check of outline, macros, pins, chains and layers |
 | `make check_bumps` | the committed bump feed points that sign-off reads against the file that the floorplan writes |
+| `make lane_straps_eco` | trial H2: the routed layout with VDD straps over the lane row added by ECO, in `build/lane_straps` (not released) |
 | `make check_lane_clock` | the lanes' clock enable against the specification's rule in every bench run |
 | `make pictures` | pictures of the placement, its congestion and the routed die |
 
@@ -222,8 +226,12 @@ figures from the release 1.1 run:
   LANE_ROW_STRAPS=1` adds `VDD` M6 straps over the row (trial H): 2.42% /
   2.61% in sign-off's IR check, no M7 strap and no overflow, but setup at
   SS fell to +7.2 ps at the credit unit's input paths and cells rose to
-  114,369, so it is not in release 1.1 (run record *Supply drop: VDD straps
-  over the lane row*).
+  114,369, so it is not in release 1.1. `make lane_straps_eco` adds the
+  same straps to 1.1's routed layout in `build/lane_straps` (trial H2):
+  2.51% / 2.62%, setup +16.7 ps and hold +9.5 ps as at 1.1, same cells and
+  power, clock insertion 373.9 ps. It is not released, because no whole
+  sign-off and no hand-off view check has judged it (run record *Supply
+  drop: VDD straps over the lane row*).
 - Clock insertion: 377.3 ps against 380 ps, 2.7 ps to spare (1.0 had 41.3
   ps). The lane group clock gates put another gate level on the makers
   registers' clock path.
