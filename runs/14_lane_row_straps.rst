@@ -122,8 +122,11 @@ violations; two builds of it, the second by ``make lane_straps_eco`` with
 the script as committed in ``7cdccde``, wrote the same final DEF.
 
 Sign-off's IR and slack checks on it (``signoff run signoff/mersey_bvg.toml
--j 6 -D layout=build/lane_straps/pnr --only ir,slack``, 69 minutes) and the
-own clock and SLVT checks:
+-j 6 --only ir,slack``, 69 minutes, in the checkout of the first build,
+whose ``build/pnr`` held the ECO layout; ``-D layout=build/lane_straps/pnr``
+points a run at the folder that ``make lane_straps_eco`` writes) and the
+own clock and SLVT checks (``make check_clock`` and ``make check_vt`` on
+the same layout):
 
 =====================================  ================  ================
 Figure                                 1.1 (G)           H2
