@@ -180,7 +180,9 @@ one of commit `923f3f1` passed all 21 in 24 minutes with the machine to
 itself, and one of commit `caa56f3` passed all 21 in 31 minutes beside the
 release 1.1 run. With the bump feed point check and its test added, a trial
 of commit `c3e96c3` passed all 23 steps in 26 minutes beside a sign-off IR
-run and a layout run.
+run and a layout run, and one of commit `048015d` (the straps' layout
+option and ECO stage added, both off in CI) all 23 in 31 minutes beside a
+partial sign-off run.
 `make signoff` and `make release` rebuild the layout and run the whole
 sign-off; they run outside CI. The release 1.0 run took 3 hours 2 minutes
 with four jobs (`make release SIGNOFF_JOBS=4`), 2 hours 39 of them in
