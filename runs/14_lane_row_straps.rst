@@ -44,16 +44,16 @@ straps, from the lane row's south edge to the core's top, over the full
 core width. The grid generator puts 295 more M5 to M6 and 145 more M6 to M7
 vias on them, and draws the ``VDD`` M7 straps on along their own tracks
 from y = 250.28 to 255.02 um to meet the top one. No M7 strap is added (59
-M7 straps before and after, on the same tracks), and the bump map is
-unchanged (``make check_bumps`` passes).
+M7 straps before and after, on the same tracks), and the bump file that
+the floorplan writes has the same checksum as the committed one.
 
 Results
 -------
 
 The layout was built from commit ``c3e96c3``'s files with the change made
 by hand in a separate checkout; ``make floorplan LANE_ROW_STRAPS=1`` on the
-commit that adds this record writes the same floorplan, byte for byte, and
-the default writes release 1.1's, so ``make final LANE_ROW_STRAPS=1``
+commit that adds this record writes the same floorplan DEF (its comment
+lines aside), and the default writes release 1.1's, so ``make final LANE_ROW_STRAPS=1``
 rebuilds the trial. It was judged by sign-off's IR and
 slack checks alone (``--only ir``, 37 minutes, and ``--only slack``, 47
 minutes, each with four jobs and with other runs beside them) and by the
