@@ -151,8 +151,17 @@ through the lane row, was among those routed again. H2 reads 0.09 points more ``
 than H, which has 39 more M5 to M6 vias from the grid generator. Drop maps:
 ``img/ir_vdd_h2.png`` and ``img/ir_vss_h2.png``.
 
+A second partial run on the layout that ``make lane_straps_eco`` wrote
+(``signoff run signoff/mersey_bvg.toml -j 8 -D
+layout=build/lane_straps/pnr --only
+drc,lvs,routing,electrical,grid,clocks,parasitics,power``) passed grid (7
+of 7), LVS (7 of 7), DRC (3 of 3 over its sampled windows), power (4 of
+4), electrical (13 of 13) and parasitics (3 of 3). Its routing and clocks
+checks had not ended after 97 minutes and were stopped before the session
+ended, so they are not run.
+
 H2 meets every release 1.1 target that 1.1 meets, and the drop target as
-well. It is not released: sign-off's checks of the drawn layout (DRC, LVS,
-routing, electrical) and a whole run under the release bars have not
-judged it here, and the hand-off views were not built from it.
+well. It is not released: the routing and clocks checks, the rest of a
+whole run and the release bars have not judged it, and the hand-off views
+were not built from it.
 

@@ -231,7 +231,9 @@ figures from the release 1.1 run:
   114,369, so it is not in release 1.1. `make lane_straps_eco` adds the
   same straps to 1.1's routed layout in `build/lane_straps` (trial H2):
   2.51% / 2.62%, setup +16.7 ps and hold +9.5 ps as at 1.1, same cells and
-  power, clock insertion 373.9 ps. It is not released, because no whole
+  power, clock insertion 373.9 ps; sign-off's grid, LVS, DRC, power,
+  electrical and parasitics checks pass on it, its routing and clocks
+  checks were stopped unfinished. It is not released, because no whole
   sign-off and no hand-off view check has judged it (run record *Supply
   drop: VDD straps over the lane row*).
 - Clock insertion: 377.3 ps against 380 ps, 2.7 ps to spare (1.0 had 41.3
