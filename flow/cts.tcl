@@ -29,7 +29,7 @@ proc nearest_row_point {x y} {
   return $best
 }
 
-set macro_gate_master [get_lib_cells */ICGx5_ASAP7_75t_L]
+set macro_gate_master [get_lib_cells */ICGx5_ASAP7_75t_SL]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm clk]
@@ -65,10 +65,12 @@ foreach inst [$block getInsts] {
 
 # Tree
 # Clock wires are priced as M5, where the trunks run, and not by the
-# platform's mean of all layers. Buffers are LVT like the flops.
+# platform's mean of all layers. Buffers are SLVT: LVT buffers gave 377 ps
+# of insertion at 1.1 against the 380 ps cap, and the tree's 1,400 buffers
+# add about 0.07 mW of leakage at TT and 1.3 points of SLVT share as SLVT.
 set_wire_rc -clock -layer M5
-build_clock_tree 35 -root_buf BUFx16f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+build_clock_tree 35 -root_buf BUFx16f_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 
 foreach {pin net} $macro_clocks {
   $pin connect $net
@@ -80,9 +82,10 @@ estimate_parasitics -placement
 # The tree saw each macro gate as a register, so a macro is clocked later
 # than the registers that talk to it by its gate and the net behind it,
 # about 90 ps for a lane macro whose clock pin lies 45 um above the rows.
-# Each macro gate's clock input moves to the tree buffer within 80 um that
+# Each macro gate's clock input moves to the tree buffer within 150 um that
 # comes earlier by that much, less what the wire to the gate adds, taken
-# as 0.15 ps/um. A second pass corrects what the first one left.
+# as 0.15 ps/um. Two more passes correct what the first one left. Within
+# 80 um, the outer lanes' macros found no buffer early enough.
 proc arrival {pin} {
   return [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] arrival_max_rise]
 }
@@ -125,7 +128,7 @@ proc balance_macro_gates {target} {
     lassign [$inst getLocation] x y
     lappend tree_buffers [list [arrival $output] $x $y [$output getNet]]
   }
-  set reach [expr {80 * $dbu}]
+  set reach [expr {150 * $dbu}]
   set moved 0
   foreach {pin net} $macro_clocks {
     set gate [[driver_pin $net] getInst]
@@ -153,7 +156,12 @@ proc balance_macro_gates {target} {
     }
   }
   estimate_parasitics -placement
-  puts "cts: $moved macro gates moved on the tree"
+  set worst 0.0
+  foreach {pin net} $macro_clocks {
+    set late [expr {[arrival $pin] - $target}]
+    if {abs($late) > abs($worst)} { set worst $late }
+  }
+  puts [format "cts: %d macro gates moved on the tree, the farthest macro %+.1f ps from the registers" $moved $worst]
 }
 
 set flop_arrivals {}
@@ -166,6 +174,149 @@ set target [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}
 puts [format "cts: registers of clk at %.1f ps on average" $target]
 balance_macro_gates $target
 balance_macro_gates $target
+balance_macro_gates $target
+
+# Lane group gates
+# A lane group's gate stands ahead of its 67 registers and the two buffer
+# levels that the tree builds below it, so it is clocked about 85 ps before
+# them, and its enable had the least setup slack (+9.9 ps in the flow, with
+# the SLVT tree and the lane row straps), while paths from the group's
+# registers had +80 ps. One buffer ahead of each gate's clock pin clocks
+# the gate and its registers later by the buffer's delay: that much slack
+# moves from the registers' outputs to the enable and to their inputs.
+set group_delay_cell [get_lib_cells */BUFx2_ASAP7_75t_L]
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![string match *u_group_gate.u_icg [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell $group_delay_cell -load_pins [get_pins [$inst getName]/CLK] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name group_clk_delay -net_name group_clk_delay
+  incr moved_gates
+}
+if {$moved_gates != 64} {
+  error "cts: $moved_gates lane group gates found, 64 expected"
+}
+estimate_parasitics -placement
+
+# Port capture registers
+# The input budgets count from the registers' mean clock arrival. The
+# registers that capture from bk_* and cu_* lie at the core's west edge,
+# at the end of trunk wires whose delay shrinks less at FF than the cells'
+# delay does: with the SLVT tree they were clocked up to 55 ps after the
+# reference register at FF, with the derates, while level with it at SS.
+# Hold repair then padded their inputs with chains of up to six buffers,
+# whose delay at SS set the setup paths of those inputs and whose number
+# moved with every layout. Each 20 um square of them now gets a leaf
+# buffer of its own, hung on the ungated tree where it clocks them 20 ps
+# before the mean at SS, so that less padding is needed at FF. The view
+# registers that vw_ready holds are left where they are: their data comes
+# from the core, and clocked early they took 1,500 more hold buffers.
+set port_lead 20.0
+set port_leaf_cell [get_lib_cells */BUFx6f_ASAP7_75t_SL]
+set arrivals {}
+foreach pin [all_registers -edge_triggered -clock [get_clocks clk] -clock_pins] {
+  if {![string match *u_macro/* [get_full_name $pin]]} {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set port_target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $port_lead}]
+
+set ungated_nets [dict create]
+foreach inst [ungated_tree_buffers] {
+  dict set ungated_nets [[[$inst findITerm Y] getNet] getName] 1
+}
+set port_regs [dict create]
+foreach pin [get_fanout -from [get_ports {bk_valid bk_data[*] cu_valid cu_data[*]}] -endpoints_only -flat] {
+  set cell [get_cells -of_objects $pin]
+  if {![get_property $cell is_sequential] || [get_property $cell is_macro]} continue
+  set inst [$block findInst [get_full_name $cell]]
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  # Only registers on the ungated tree: one behind a clock gate keeps it.
+  if {![dict exists $ungated_nets [[$clock_pin getNet] getName]]} continue
+  dict set port_regs [$inst getName] $inst
+}
+set squares [dict create]
+set square [expr {20 * $dbu}]
+foreach inst [dict values $port_regs] {
+  lassign [$inst getLocation] x y
+  dict lappend squares "[expr {$x / $square}] [expr {$y / $square}]" $inst
+}
+set port_leaves {}
+dict for {key members} $squares {
+  for {set first 0} {$first < [llength $members]} {incr first 24} {
+    set part [lrange $members $first [expr {$first + 23}]]
+    set sum_x 0.0
+    set sum_y 0.0
+    set pins {}
+    foreach inst $part {
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend pins [get_pins [$inst getName]/CLK]
+    }
+    set location [list [expr {$sum_x / [llength $part] / $dbu}] [expr {$sum_y / [llength $part] / $dbu}]]
+    insert_buffer -buffer_cell $port_leaf_cell -load_pins $pins -load_pins_on_diff_nets \
+      -location $location -buffer_name port_clk_leaf -net_name port_clk_leaf
+    set leaf [[driver_pin [[[lindex $part 0] findITerm CLK] getNet]] getInst]
+    lappend port_leaves $leaf
+  }
+}
+estimate_parasitics -placement
+
+# Each leaf's input moves to the ungated tree buffer within 150 um whose
+# arrival, with 0.15 ps/um of wire, brings the leaf's registers nearest
+# the target; two passes.
+proc balance_port_leaves {leaves target} {
+  global dbu
+  set tree_buffers {}
+  foreach inst [ungated_tree_buffers] {
+    set output [$inst findITerm Y]
+    lassign [$inst getLocation] x y
+    lappend tree_buffers [list [arrival $output] $x $y [$output getNet]]
+  }
+  set reach [expr {150 * $dbu}]
+  set worst 0.0
+  foreach leaf $leaves {
+    set input [$leaf findITerm A]
+    set sinks {}
+    foreach pin [[[$leaf findITerm Y] getNet] getITerms] {
+      if {[$pin isInputSignal]} { lappend sinks [arrival $pin] }
+    }
+    set late [expr {[tcl::mathop::+ {*}$sinks] / [llength $sinks] - $target}]
+    set wanted [expr {[arrival $input] - $late}]
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set best {}
+    set best_error 1e9
+    foreach buffer $tree_buffers {
+      lassign $buffer buffer_arrival x y buffer_net
+      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if {$distance > $reach} continue
+      set error [expr {abs($buffer_arrival + 0.15 * $distance / $dbu - $wanted)}]
+      if {$error < $best_error} {
+        set best $buffer_net
+        set best_error $error
+      }
+    }
+    if {$best ne {} && $best ne [$input getNet]} {
+      $input disconnect
+      $input connect $best
+    }
+  }
+  estimate_parasitics -placement
+  set spread {}
+  foreach leaf $leaves {
+    foreach pin [[[$leaf findITerm Y] getNet] getITerms] {
+      if {[$pin isInputSignal]} { lappend spread [expr {[arrival $pin] - $target}] }
+    }
+  }
+  set spread [lsort -real $spread]
+  puts [format "cts: %d port capture registers on %d leaves, %+.1f to %+.1f ps from their target" \
+    [llength $spread] [llength $leaves] [lindex $spread 0] [lindex $spread end]]
+}
+balance_port_leaves $port_leaves $port_target
+balance_port_leaves $port_leaves $port_target
 
 # Scan chains behind the tree
 # Stitched by location before the tree existed, neighbours on a chain often

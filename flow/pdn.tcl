@@ -14,7 +14,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset 2.7
-# Lane macro row, trial H (LANE_ROW_STRAPS=1; off in the released layout):
+# Lane macro row (LANE_ROW_STRAPS=1, the default from release 1.2):
 # VDD straps on M6 every 5.4 um, not 10.8. The lane SRAMs' current reaches
 # M6 only through the M5 straps that cross them, and with 10.8 um between
 # VDD straps the M5 runs between them, and past the last one to the macros'

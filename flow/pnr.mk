@@ -4,10 +4,10 @@
 # layout tool with its thread count) and OPENROAD (for pictures and checks).
 
 PLACE_DENSITY ?= 0.6
-# Trial H of the run record "Supply drop: VDD straps over the lane row":
-# 1 adds VDD straps on M6 over the lane macro row (flow/pdn.tcl). Off in
-# the released layout, which keeps its timing margin.
-LANE_ROW_STRAPS ?= 0
+# VDD straps on M6 over the lane macro row (flow/pdn.tcl), on from release
+# 1.2 (run record "Release 1.2"); 0 leaves them out, as releases 1.0 and
+# 1.1 were built.
+LANE_ROW_STRAPS ?= 1
 PNR_DIR = $(BUILD)/pnr
 NETLIST ?= $(BUILD)/synth/mersey_bvg.v
 KIT ?= $(BUILD)/kit
@@ -24,7 +24,7 @@ PICTURE_ENV = QT_QPA_PLATFORM=offscreen BUILD=$(BUILD) KIT=$(KIT)
 FLOORPLAN_SCRIPTS = flow/setup.tcl $(LAYOUT_HOOKS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
   flow/scan_swap.tcl flow/pdn.tcl flow/bumps.tcl
 
-.PHONY: floorplan place grt cts route final pictures check_floorplan test_check_floorplan check_clock test_check_clock check_vt test_check_vt check_bumps test_check_bumps
+.PHONY: floorplan place grt cts route final pictures clock_tree_report check_floorplan test_check_floorplan check_clock test_check_clock check_vt test_check_vt check_bumps test_check_bumps
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 place: $(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.png
@@ -68,33 +68,18 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb flow/gds_merge.py
 	KIT=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(PNR_DIR) $(GDS_MERGE) -r flow/gds_merge.py \
 	  > $(PNR_DIR)/gds_merge.log 2>&1 || { tail -20 $(PNR_DIR)/gds_merge.log; exit 1; }
 
-# Trial H2 of the run record "Supply drop: VDD straps over the lane row":
-# the same straps added to the routed layout by ECO, in a folder of its
-# own; the released layout in PNR_DIR is left as it is. Sign-off judges it
-# with -D layout=$(STRAPS_PNR_DIR).
-STRAPS_BUILD = $(BUILD)/lane_straps
-STRAPS_PNR_DIR = $(STRAPS_BUILD)/pnr
-STRAPS_ENV = $(subst BUILD=$(BUILD) ,BUILD=$(STRAPS_BUILD) ,$(PNR_ENV))
-
-.PHONY: lane_straps_eco
-lane_straps_eco: $(STRAPS_PNR_DIR)/final.gds
-
-$(STRAPS_PNR_DIR)/final.gds: $(PNR_DIR)/5_route.odb flow/eco_lane_straps.tcl flow/final.tcl flow/report.tcl flow/gds_merge.py
-	mkdir -p $(STRAPS_PNR_DIR)
-	cp $(PNR_DIR)/5_route.odb $(STRAPS_PNR_DIR)/5_route.odb
-	$(STRAPS_ENV) $(PNR) flow/eco_lane_straps.tcl > $(STRAPS_PNR_DIR)/eco.log 2>&1 \
-	  || { tail -20 $(STRAPS_PNR_DIR)/eco.log; exit 1; }
-	$(STRAPS_ENV) $(PNR) flow/final.tcl > $(STRAPS_PNR_DIR)/final.log 2>&1 \
-	  || { tail -20 $(STRAPS_PNR_DIR)/final.log; exit 1; }
-	KIT=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(STRAPS_PNR_DIR) $(GDS_MERGE) -r flow/gds_merge.py \
-	  > $(STRAPS_PNR_DIR)/gds_merge.log 2>&1 || { tail -20 $(STRAPS_PNR_DIR)/gds_merge.log; exit 1; }
-
 # Clock tree check of the final layout, and of the check itself on the
 # tree with a limit it cannot meet
 CLOCK_CHECK_ENV = KIT=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) FUNC_SDC=$(FUNC_SDC)
 
 check_clock: $(PNR_DIR)/final.odb
 	$(CLOCK_CHECK_ENV) DEF=$(PNR_DIR)/final.def $(OPENROAD) -no_splash -exit scripts/check_clock.tcl
+
+# The tree by level for the latest sinks, and its clock gates and buffers
+clock_tree_report: $(PNR_DIR)/final.odb
+	$(CLOCK_CHECK_ENV) DEF=$(PNR_DIR)/final.def $(OPENROAD) -no_splash -exit scripts/clock_tree_report.tcl \
+	  > $(PNR_DIR)/clock_tree_report.log 2>&1 || { tail -20 $(PNR_DIR)/clock_tree_report.log; exit 1; }
+	grep -v '^\[' $(PNR_DIR)/clock_tree_report.log > $(PNR_DIR)/clock_tree_report.txt
 
 test_check_clock: $(PNR_DIR)/4_cts.odb
 	@$(CLOCK_CHECK_ENV) DEF=$(PNR_DIR)/4_cts.def \
