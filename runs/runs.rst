@@ -184,3 +184,75 @@ recorded setup and hold slack exactly.
      - no new global route (174 nets routed again)
      - 0
      - 16,558 with taps, flow's figure (as 1.1)
+   * - 15_release_1_2_trials, trial A
+     - bedcf60
+     - make final, SLVT tree on 1.1's placement
+     - +11.3 (flow)
+     - 0
+     - +9.5 (flow)
+     - 149 over the reserve
+     - 0
+     - 16,577 with taps, flow's figure
+   * - 15_release_1_2_trials, trial B
+     - bedcf60
+     - make final, A with the lane row straps, whole flow
+     - +9.9 (flow)
+     - 0
+     - +9.0 (flow)
+     - 234 over the reserve
+     - 0
+     - 16,640 with taps, flow's figure
+   * - 15_release_1_2_trials, trial C
+     - bedcf60
+     - make final, B, SLVT macro gates, wider reach
+     - +4.0 (flow)
+     - 0
+     - +10.0 (flow)
+     - 320 over the reserve
+     - 0
+     - 16,644 with taps, flow's figure
+   * - 15_release_1_2_trials, trial D
+     - bedcf60
+     - make final, C, group gates clocked one buffer later
+     - +14.2 (flow)
+     - 0
+     - +10.7 (flow)
+     - 270 over the reserve
+     - 0
+     - 16,727 with taps, flow's figure
+   * - 15_release_1_2_trials, trial E
+     - bedcf60
+     - make final, D, own leaves for bk, cu and vw_ready capture registers; dropped
+     - +7.8 (flow)
+     - 0
+     - -6.9 (flow)
+     - 234 over the reserve
+     - 0
+     - 16,757 with taps, flow's figure
+   * - 15_release_1_2_trials, trial F
+     - bedcf60
+     - make final, E without vw_ready: release 1.2's layout
+     - +12.5 (flow)
+     - 0
+     - +8.6 (flow)
+     - 160 over the reserve
+     - 0
+     - 16,573 with taps, flow's figure
+   * - 15_release_1_2_trials, trial G
+     - bedcf60
+     - make final, F, delay cells offered to hold repair; dropped
+     - +2.8 (flow)
+     - 0
+     - +8.8 (flow)
+     - 751 over the reserve
+     - 0
+     - 16,412 with taps, flow's figure
+   * - 15_release_1_2_trials, trial H
+     - bedcf60
+     - make final, F, hold margin 8 ps; dropped
+     - +7.0 (flow)
+     - 0
+     - +9.9 (flow)
+     - 154 over the reserve
+     - 0
+     - 16,819 with taps, flow's figure

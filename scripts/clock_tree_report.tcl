@@ -1,4 +1,5 @@
-# Clock tree report: what sets the latest arrival of clk at SS
+# Clock tree report: what sets the latest arrival of clk at SS (or at the
+# corner that CORNER names: SS, TT or FF)
 #
 # Reads a layout DEF as check_clock.tcl does (extracted wires when the clock
 # is routed, derates off), and prints the earliest, mean and latest arrival
@@ -14,7 +15,8 @@ set def $::env(DEF)
 set platform $::env(PLATFORM_DIR)
 foreach lef [split [string trim [exec cat $kit/lef.txt]]] { read_lef $lef }
 foreach macro [split [string trim [exec cat $kit/macros.txt]]] { read_lef $kit/lef/$macro.lef }
-foreach lib [split [string trim [exec cat $kit/lib_SS.txt]]] { read_liberty $lib }
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+foreach lib [split [string trim [exec cat $kit/lib_$corner.txt]]] { read_liberty $lib }
 foreach macro [split [string trim [exec cat $kit/macros.txt]]] { read_liberty $kit/lib/$macro.lib }
 read_def $def
 set block [ord::get_db_block]
@@ -33,12 +35,12 @@ if {[$clock_net getWire] ne "NULL"} {
     write_spef $spef
   }
   read_spef $spef
-  puts "wires: extracted"
+  puts "wires: extracted, corner $corner"
 } else {
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
-  puts "wires: estimated, clock wires as M5"
+  puts "wires: estimated, clock wires as M5, corner $corner"
 }
 
 # Half-perimeter of a net's pins, in um

@@ -15,7 +15,7 @@ groups = [
     ("repair buffers", r"rebuffer\d+$"),
     ("hold buffers", r"hold\d+$"),
     ("scan-enable tree", r"scan_en_tree_"),
-    ("clock tree buffers", r"clkbuf_"),
+    ("clock tree buffers", r"(clkbuf_|group_clk_delay\d+$|port_clk_leaf\d+$)"),
     ("remapped gates", r"remap\d+$"),
     ("output port buffers", r"output\d+$"),
     ("input port buffers", r"input\d+$"),
