@@ -1,7 +1,7 @@
-Release 1.2 trials: clock insertion, group enables, port inputs and cells
-=========================================================================
+Release 1.2 trials
+==================
 
-Trials A to H, on the way to release 1.2's own targets: clock insertion at
+Trials A to I: clock insertion, group enables, port inputs and cells, on the way to release 1.2's own targets: clock insertion at
 most 361 ps, the lane row straps in the main flow, setup and hold margins
 kept, and no more cells than release 1.1. Trial F is the layout of
 release 1.2 (run record *Release 1.2*): the release run's ``final.def``
@@ -219,7 +219,9 @@ passes, at the tree stage): less padding is needed at FF, and the loss at SS is 
 the padding it saves. Their hold buffers fell from 1,182 (trial D) to 488
 (trial F), and the worst input path reads +12.5 ps (trial F), +17.6 ps
 (G) and +14.8 ps (H): within about 5 ps across the three layouts with the
-change, against 10 ps across A to D. Trial F's worst input path::
+change, against 10 ps across A to D. Those three share trial B's grid;
+on a grid without the lane row straps (trial I, below) the input paths
+fell to +3.3 ps, so the change narrows the spread but does not fix it. Trial F's worst input path::
 
     cu_valid (in) at 685.5 (reference 325.0 + 355)
     rebuffer22029 BUFx5_SL (22 loads) ... u_credit._0835_ AO332x1, one hold BUFx4 (42.7 ps)
@@ -229,6 +231,47 @@ change, against 10 ps across A to D. Trial F's worst input path::
 The registers that ``vw_ready`` holds (trial E) take their data from the
 core, so clocking them early cost far more hold padding than it saved;
 they keep their leaves.
+
+Trial I: release 1.2's flow on another grid
+-------------------------------------------
+
+To see whether the two fixes hold when the grid changes, ``make final
+LANE_ROW_STRAPS=0`` ran on commit ``8752f76`` (release 1.2's flow without
+the lane row straps, whole flow, eight threads, same kit and synthesis).
+Flow figures, as in the table above:
+
+==============================  ===========  ===========
+Figure                          F (1.2)      I (no straps)
+==============================  ===========  ===========
+Setup WNS, SS                   +12.5        +3.3
+Worst bk/cu input path          +12.5        +3.3
+Group gate enables              +38.1        +34.8
+Group registers' inputs         +43.1        +33.1
+From group registers            +64.6        +71.1
+Hold WNS, FF                    +8.6         +9.5
+Hold buffers on port inputs     488          692
+Cells after routing             113,491      114,745
+Tracks over reserve             160          265
+Latest clk sink (insertion)     318.9        323.5
+==============================  ===========  ===========
+
+The group gates' fix holds: enables and the registers' inputs keep over
+30 ps. The input paths' fix does not: in trial I the port leaves landed
+1.1 to 15.3 ps after their target at the tree stage (trial F: -6.5 to
++16.0 ps), hold repair padded ``cu_data[78]`` with two buffers ahead of its
+AO32 and three behind it, and the worst input path fell to +3.3 ps::
+
+    cu_data[78] (in) at 643.5; hold45388, hold45389 (BUFx4_R, 80.5 ps)
+    u_credit._1108_ AO32x1; hold46894, hold47401, hold47681 (BUFx2_R, 87.4 ps)
+    -> u_credit.tail[78]/D at 917.7, clocked from port_clk_leaf38837; required 921.0: +3.3 ps
+
+So finding 2 stays open: the leaves' placement on the tree is coarse (one
+tree buffer each, chosen by estimated arrival), and where they land late
+the padding comes back. In trial I the third pass of the macro gate
+balancing also ended worse than the second (the farthest macro +74.6 ps
+against +28.4 ps at the tree stage), though the extracted latest macro pin
+(321.8 ps) stays under the insertion target. Neither is in release 1.2's
+layout, which is trial F's.
 
 Cells
 -----

@@ -256,3 +256,12 @@ recorded setup and hold slack exactly.
      - 154 over the reserve
      - 0
      - 16,819 with taps, flow's figure
+   * - 15_release_1_2_trials, trial I
+     - bedcf60
+     - make final LANE_ROW_STRAPS=0 on 8752f76 (release 1.2's flow without the straps)
+     - +3.3 (flow)
+     - 0
+     - +9.5 (flow)
+     - 265 over the reserve
+     - 0
+     - 16,649 with taps, flow's figure
