@@ -1,11 +1,12 @@
 Release 1.2 trials
 ==================
 
-Trials A to I: clock insertion, group enables, port inputs and cells, on the way to release 1.2's own targets: clock insertion at
-most 361 ps, the lane row straps in the main flow, setup and hold margins
-kept, and no more cells than release 1.1. Trial F is the layout of
-release 1.2 (run record *Release 1.2*): the release run's ``final.def``
-equals trial F's byte for byte.
+Trials A to I, on clock insertion, the lane group enables, the book and
+credit input paths and the cells, on the way to release 1.2's own
+targets: clock insertion at most 361 ps, the lane row straps in the main
+flow, setup and hold margins kept, and no more cells than release 1.1.
+Trial F is the layout of release 1.2 (run record *Release 1.2*): the
+release run's ``final.def`` equals trial F's byte for byte.
 
 How they were run: ``make final`` (eight threads) in separate checkouts of
 commit ``0aaccf3`` with the changes below, each with its own build folder
