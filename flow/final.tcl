@@ -1,6 +1,6 @@
 # Final layout: fill, checks and the views that leave the flow
 
-set stage_input 5_route
+set stage_input 6_eco
 set fast_corner 1
 source [file dirname [info script]]/setup.tcl
 set block [ord::get_db_block]

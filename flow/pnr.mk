@@ -30,7 +30,7 @@ floorplan: $(PNR_DIR)/1_floorplan.odb
 place: $(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.png
 grt: $(PNR_DIR)/3_grt.odb $(PNR_DIR)/3_grt.congestion.png
 cts: $(PNR_DIR)/4_cts.odb
-route: $(PNR_DIR)/5_route.odb
+route: $(PNR_DIR)/6_eco.odb
 final: $(PNR_DIR)/final.gds
 
 # The placement density and the lane row straps are stamped, so that
@@ -59,7 +59,12 @@ $(PNR_DIR)/5_route.odb: $(PNR_DIR)/4_cts.odb flow/route.tcl flow/vt_share.tcl fl
 	$(PNR_ENV) $(PNR) flow/route.tcl > $(PNR_DIR)/5_route.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/5_route.log; exit 1; }
 
-$(PNR_DIR)/final.odb: $(PNR_DIR)/5_route.odb flow/final.tcl flow/report.tcl
+# Hold at FF against the reference register that sign-off takes at FF
+$(PNR_DIR)/6_eco.odb: $(PNR_DIR)/5_route.odb flow/hold_eco.tcl
+	$(PNR_ENV) $(PNR) flow/hold_eco.tcl > $(PNR_DIR)/6_eco.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/6_eco.log; exit 1; }
+
+$(PNR_DIR)/final.odb: $(PNR_DIR)/6_eco.odb flow/final.tcl flow/report.tcl
 	$(PNR_ENV) $(PNR) flow/final.tcl > $(PNR_DIR)/final.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/final.log; exit 1; }
 

@@ -45,7 +45,7 @@ proc read_file {path} {
 }
 
 # Router DRC markers
-set drc [read_file $pnr_dir/5_route.drc.rpt]
+set drc [read_file $pnr_dir/6_eco.drc.rpt]
 set markers [regexp -all -line {^\s*violation type} $drc]
 if {$markers == 0 && [string trim $drc] ne ""} {
   set markers [regexp -all -line {^\s*bbox} $drc]

@@ -6,8 +6,8 @@ pnr=$1
 out=$2
 for case in marker slack; do
     mkdir -p "$out/$case"
-    cp "$pnr/5_route.drc.rpt" "$pnr/final.rpt" "$pnr/5_grt.rpt" "$out/$case/"
+    cp "$pnr/6_eco.drc.rpt" "$pnr/final.rpt" "$pnr/5_grt.rpt" "$out/$case/"
 done
 printf 'violation type: Short\n  srcs: net1 net2\n  bbox = ( 10, 10 ) - ( 10.1, 10.1 ) on Layer M3\n' \
-    > "$out/marker/5_route.drc.rpt"
+    > "$out/marker/6_eco.drc.rpt"
 sed -i 's/^worst setup slack .*/worst setup slack      -12.5 ps/' "$out/slack/final.rpt"
