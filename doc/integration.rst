@@ -368,6 +368,58 @@ such layout exists on this machine):
 - the chip's DRC and LVS, with the SRAM cells as full layouts, run clean
   over the block.
 
+Release 1.2 candidate (not handed over)
+=======================================
+
+Release 1.1 stays the hand-off. The layout of release 1.2 (run records
+*Release 1.2 trials* and *Release 1.2*) changes the clock tree and the
+supply grid, and its release run failed sign-off's hold check at FF by
+3.2 ps at 30 book and credit inputs; the flow now repairs those in a hold
+ECO stage, which no whole sign-off has judged yet. What will change for
+the chip, as far as measured on that layout:
+
+- The tree is built of SLVT buffers with SLVT macro clock gates; each lane
+  group gate is clocked one buffer later than at 1.1, and the registers
+  that capture ``bk_*`` and ``cu_*`` hang on leaves of their own, about 20
+  ps before the mean at SS. The hold ECO adds no clock cell.
+- Clock insertion by kind of sink, as ``make check_clock`` and ``make
+  clock_tree_report`` measure it (extracted wires, derates off, counted
+  from the input of the ``BUFx2_ASAP7_75t_R`` that the functional SDC
+  drives ``clk`` with, so 15 to 20 ps above the views' table above at SS).
+  Earliest to latest, mean in brackets, in ps:
+
+  ======  =============  =========================  =========================
+  Corner  Sinks          Release 1.2 layout         Release 1.1
+  ======  =============  =========================  =========================
+  SS      1,468 flops    250.8 to 315.3 (292.1)     311.2 to 359.8 (328.7)
+  SS      14,648 gated   258.6 to 318.9 (289.6)     311.8 to 377.3 (334.9)
+  SS      40 SRAMs       259.7 to 311.9 (282.2)     317.8 to 349.3 (333.2)
+  TT      1,468 flops    186.6 to 243.4 (220.8)     227.6 to 257.0 (238.8)
+  TT      14,648 gated   192.5 to 240.4 (216.6)     227.6 to 284.4 (244.3)
+  TT      40 SRAMs       192.5 to 237.8 (213.9)     230.7 to 255.3 (241.6)
+  FF      1,468 flops    152.5 to 205.4 (182.8)     180.4 to 198.8 (188.0)
+  FF      14,648 gated   156.1 to 198.4 (177.5)     180.1 to 232.4 (193.4)
+  FF      40 SRAMs       156.3 to 198.0 (177.9)     181.4 to 203.2 (190.2)
+  ======  =============  =========================  =========================
+
+  Gated flops are those behind one of the block's clock gates; each SRAM
+  has a gate of its own. The latest sink at SS is 61 ps under the 380 ps
+  cap (1.1: 2.7 ps), so the chip's shared tree may grow by that much ahead
+  of the block's pin before the cap binds. The ungated flops spread
+  further at FF (53 ps against 18 ps) because of the port capture leaves.
+  The block's own tree moves with its layout: the trials read its latest
+  sink from 316.2 to 365.4 ps, so each new layout needs its insertion read
+  again.
+- Static drop on that layout, in the release run's IR check: 2.42% on
+  ``VDD`` (16.9 mV at ``g_lane[1].u_lane.u_elig0.u_macro``) and 2.62% on
+  ``VSS`` (18.3 mV at ``g_lane[4].u_lane.u_sub.u_macro``), on the same bump
+  map, with ``VDD`` M6 straps every 5.4 um over the lane macro row.
+- Power at TT on the workload run, before the hold ECO: 140.17 mW = 62.61
+  mW of SRAM Liberty power + 41.6 mW of SRAM figures + 35.96 mW of
+  standard cells (15.88 mW synthesized cells, 9.87 mW clock tree, 9.56 mW
+  repair buffers, 0.65 mW hold, port, slew and remapped cells), against
+  36.16 mW of standard cells at 1.1.
+
 What is not signed off
 ======================
 

@@ -265,3 +265,21 @@ recorded setup and hold slack exactly.
      - 265 over the reserve
      - 0
      - 16,649 with taps, flow's figure
+   * - 16_release_1_2
+     - bedcf60
+     - release run of 8752f76, SIGNOFF FAIL (29 passed, slack failed on hold), views checked
+     - +21.7 (sign-off)
+     - 0
+     - -3.2 (sign-off)
+     - 160 over the reserve
+     - 0
+     - 16,361
+   * - 16_release_1_2, hold ECO
+     - bedcf60
+     - sign-off's slack check on c64e8bb's layout (8752f76's with the hold ECO); no whole run
+     - +21.6 (sign-off)
+     - 0
+     - +9.4 (sign-off)
+     - 160 over the reserve (no new global route)
+     - 0
+     - 16,633 with taps, flow's figure
