@@ -19,8 +19,8 @@ overflow is tracks over the global router's reserve (``5_grt.rpt``);
 insertion is ``scripts/clock_tree_report.tcl`` on ``final.def``, which
 measures as ``make check_clock`` does (extracted wires, derates off) and
 read 377.3 ps on release 1.1, as its release run did. The group and port
-slacks come from the flow's timer on extracted wires (laypnr,
-``find_timing_paths``), with the flow's SDC. Sign-off's slack, IR and
+slacks come from the flow's timer on extracted wires
+(``find_timing_paths`` in the layout tool), with the flow's SDC. Sign-off's slack, IR and
 power checks were not run on the trials: release 1.2's figures for them
 are the release run's.
 
