@@ -3,29 +3,30 @@ Mersey-BVG integration notes
 ============================
 
 Mersey-BVG is handed over as a flat hard block, ``mersey_bvg``, on ASAP7. It
-holds about 113,000 cells and 40 SRAM macros, runs its core at 711 ps and is
+holds about 114,000 cells and 40 SRAM macros, runs its core at 711 ps and is
 timed at SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C). The market-data ASIC
 carries four of them, one per shard of 32 pairs, each with the feed normalizer
 and credit engine on its west side and the publisher on its east side. Its
 function is given in *Mersey-BVG specification* and its ports, records and
 registers in *Mersey-BVG interface*.
 
-Figures below come from release 1.1, the current hand-off: the routed
-database that ``make release`` built from commit ``caa56f3`` on a clean
-checkout with an empty build folder (run record *Release 1.1*), the layout
-that sign-off judged under its release bars. ``make handoff`` builds the
-views from that database, and every figure here can be read again from
-them: the pin, clock insertion, SPEF and Liberty figures were read from the
-views that ``make handoff`` and ``make handoff_checks`` built from the same
-commit in a fresh build folder, whose layout gave the release run's flow
-report (113,245 cells, flow setup +8.0 ps).
+Figures below come from release 1.2, the current hand-off: the routed
+database that ``make release`` built from commit ``6f80289`` on a clean
+checkout with an empty build folder (run record *Release 1.2*), the layout
+that sign-off judged under its release bars, and the views that the same
+run built from it with ``make handoff`` and checked with ``make
+handoff_checks``.
 
-Release 1.0 (built from commit ``36977fd``, run record *Release 1.0*) has
-the same ports, outline, macros, supplies, bump map and scan chains; its
-pins lie on the same edges, some of them moved along their edge and
-``scan_en`` on M7 where 1.1 has it on M5, and otherwise only the lanes' clock gating
-and the layout's buffering differ.
-Where its figures differ, they are given beside 1.1's.
+Release 1.1 (built from commit ``caa56f3``, run record *Release 1.1*) has
+the same ports, pin positions, outline, macros, supplies, bump map and
+scan chains; release 1.2 differs in its clock tree (see *Release 1.2
+changes for the chip* below), in denser ``VDD`` straps on M6 over the lane
+macro row, and in its buffering. Release 1.0 (built from commit
+``36977fd``, run record *Release 1.0*) has the same ports, outline, macros,
+supplies, bump map and scan chains; its pins lie on the same edges, some of
+them moved along their edge and ``scan_en`` on M7 where 1.1 and 1.2 have it
+on M5, and otherwise only the lanes' clock gating and the layout's
+buffering differ. Where their figures differ, 1.1's are given beside 1.2's.
 
 Views and how to build them
 ===========================
@@ -101,17 +102,17 @@ Scan          the chains traced again in the layout's     a chain one flop
 ============  ==========================================  =====================
 
 The Liberty check compares every arc within 2 ps. Setup and hold agree within
-0.05 ps at all three corners, and clock-to-output within 1.12 ps at SS and
-0.67 ps at TT and FF, which is the error of interpolating the load tables.
+0.04 ps at all three corners, and clock-to-output within 1.17 ps at SS, 0.90
+ps at TT and 0.66 ps at FF (1.1: 1.12, 0.67 and 0.67 ps), which is the
+error of interpolating the load tables.
 Note that an output pin of the abstract has a capacitance of its own (about
 4 fF, the port buffer's wire), which a timer adds to the external load, and
 the load tables start at that figure. Taken at the external load alone, the
 tables of release 1.0 read up to 13.6 ps early.
 
-Three drivers (``_10613_/CON`` in lane 1, ``_11350_/CON`` in lane 6 and
-``_11119_/CON`` in lane 7; at 1.0 two, in lanes 1 and 4) have no parasitics
-because their nets reach no load and carry no wire. The SPEF check lists
-them and passes them.
+Every driver of release 1.2 has parasitics. At 1.1 three drivers (at 1.0
+two) had none, because their nets reached no load and carried no wire; the
+SPEF check lists such drivers and passes them.
 
 How to read the timing abstract
 -------------------------------
@@ -175,23 +176,27 @@ flops and SRAMs, without derates and with extracted parasitics. ``make handoff``
 each corner into ``mersey_bvg.constraints.rst``, and the abstract carries the
 latency as its clock tree arcs.
 
-======  =====  ============  ==============  ============  =====================
-Corner  Clock  Sinks         Earliest (ps)   Latest (ps)   Release 1.0 (ps)
-======  =====  ============  ==============  ============  =====================
-SS      clk    16,156 flops  268.6           357.4         251.9 to 313.7
-SS      clk    40 SRAMs      277.9           321.5         260.2 to 308.5
-SS      pclk   61 flops      143.9           155.8         142.2 to 150.3
-TT      clk    16,156 flops  203.2           278.7         191.3 to 239.8
-TT      clk    40 SRAMs      207.7           241.8         196.6 to 230.8
-TT      pclk   61 flops      110.9           119.8         109.1 to 115.8
-FF      clk    16,156 flops  166.5           234.6         155.6 to 200.6
-FF      clk    40 SRAMs      168.3           197.9         159.6 to 191.7
-FF      pclk   61 flops      91.5            100.3         90.4 to 96.9
-======  =====  ============  ==============  ============  =====================
+======  =====  ============  ==============  ================  ================
+Corner  Clock  Sinks         Release 1.2     Release 1.1       Release 1.0
+                             (ps)            (ps)              (ps)
+======  =====  ============  ==============  ================  ================
+SS      clk    16,156 flops  216.5 to 295.9  268.6 to 357.4    251.9 to 313.7
+SS      clk    40 SRAMs      223.6 to 284.7  277.9 to 321.5    260.2 to 308.5
+SS      pclk   61 flops      141.9 to 150.5  143.9 to 155.8    142.2 to 150.3
+TT      clk    16,156 flops  168.4 to 231.8  203.2 to 278.7    191.3 to 239.8
+TT      clk    40 SRAMs      172.1 to 225.0  207.7 to 241.8    196.6 to 230.8
+TT      pclk   61 flops      111.5 to 119.0  110.9 to 119.8    109.1 to 115.8
+FF      clk    16,156 flops  143.1 to 201.8  166.5 to 234.6    155.6 to 200.6
+FF      clk    40 SRAMs      144.8 to 193.5  168.3 to 197.9    159.6 to 191.7
+FF      pclk   61 flops      95.2 to 102.6   91.5 to 100.3     90.4 to 96.9
+======  =====  ============  ==============  ================  ================
 
-The latest ``clk`` sink of 1.1 at every corner is a makers register behind
-a lane group's clock gate (``g_lane[0].u_lane.g_group[6].stage_a_makers[62]``).
-The flops' spread at SS is 89 ps, against 62 ps at 1.0.
+The latest ``clk`` sink of 1.2 at SS is a makers register behind a lane
+group's clock gate (``g_lane[1].u_lane.g_group[5].stage_a_makers[60]``), and
+at TT and FF a level-store write register
+(``u_level_store.g_macro[6].write_maker[1]``); at 1.1 it was a group-gated
+makers register at every corner. The flops' spread at SS is 79 ps, against
+89 ps at 1.1 and 62 ps at 1.0.
 
 Port budgets
 ============
@@ -245,11 +250,15 @@ Power
 =====
 
 Sign-off reports the block's power at TT, 0.7 V, on the workload run as
-140.4 mW for release 1.1. That figure is the sum of three parts: the SRAMs'
+140.2 mW for release 1.2. That figure is the sum of three parts: the SRAMs'
 own Liberty power (62.6 mW), the power figure that the specification's
 limits give each SRAM at full rate (16 x 1.5, 16 x 0.8 and 8 x 0.6 mW, 41.6
-mW in all), and the standard cells (36.2 mW: 15.9 mW in synthesized cells,
-9.9 mW in the clock tree and 9.6 mW in repair buffers). For release 1.0 it
+mW in all), and the standard cells (35.99 mW: 15.87 mW in synthesized
+cells, 9.87 mW in the clock tree, 9.56 mW in repair buffers, 0.22 mW in
+hold buffers and 0.46 mW in port, slew-repair and remapped cells). For
+release 1.1 it was 140.4 mW, with 36.16 mW of standard cells (15.9 mW in
+synthesized cells, 9.9 mW in the clock tree and 9.6 mW in repair
+buffers). For release 1.0 it
 was 147.5 mW: the same 62.6 and 41.6 mW of the SRAMs, and 43.3 mW of
 standard cells (21.1 mW in synthesized cells, 12.2 mW in the clock tree and
 9.2 mW in repair buffers). The SRAM parts are
@@ -271,8 +280,11 @@ derived in *Mersey-BVG specification*, section Static drop. Each bump feeds
 every strap of its net under its pad. The chip must place bumps over the block
 at least that densely, or the drop must be analysed again on the chip's real
 bump sites. On that array, with the workload run's activity at TT and 0.7 V,
-sign-off measured a static drop of 2.87% on ``VDD`` and 2.62% on ``VSS``
-at release 1.1 (2.88% and 2.60% at 1.0), against a limit of 3% per rail.
+sign-off measured a static drop of 2.42% (16.9 mV) on ``VDD`` and 2.62%
+(18.3 mV) on ``VSS`` at release 1.2 (2.87% and 2.62% at 1.1, 2.88% and
+2.60% at 1.0), against a limit of 3% per rail and the project's aim of
+2.7%. Release 1.2 has ``VDD`` straps on M6 every 5.4 um over the lane macro
+row, twice as dense as 1.1's.
 Both worst points are SRAM supply pins in the
 lane macro row along the north edge. The chip's own grid adds to this, so
 its drop down to the M9 pins must stay small.
@@ -368,76 +380,74 @@ such layout exists on this machine):
 - the chip's DRC and LVS, with the SRAM cells as full layouts, run clean
   over the block.
 
-Release 1.2 candidate (not handed over)
-=======================================
+Release 1.2 changes for the chip
+================================
 
-Release 1.1 stays the hand-off. The layout of release 1.2 (run records
-*Release 1.2 trials* and *Release 1.2*) changes the clock tree and the
-supply grid, and its release run failed sign-off's hold check at FF by
-3.2 ps at 30 book and credit inputs; the flow now repairs those in a hold
-ECO stage, which no whole sign-off has judged yet. What will change for
-the chip, as far as measured on that layout:
+Release 1.2 (run records *Release 1.2 trials*, *Release 1.2, first run* and
+*Release 1.2*) keeps 1.1's ports, pins, outline, macros, bump map and scan
+chains, and changes the clock tree, the supply grid over the lane macro row
+and the hold padding. What changes for the chip:
 
 - The tree is built of SLVT buffers with SLVT macro clock gates; each lane
   group gate is clocked one buffer later than at 1.1, and the registers
   that capture ``bk_*`` and ``cu_*`` hang on leaves of their own, about 20
-  ps before the mean at SS. The hold ECO adds no clock cell.
+  ps before the mean at SS. A hold ECO after routing pads the book and
+  credit inputs against the register nearest the mean at FF, the
+  reference that sign-off takes for the port budgets there; it adds no
+  clock cell.
 - Clock insertion by kind of sink, as ``make check_clock`` and ``make
-  clock_tree_report`` measure it (extracted wires, derates off, counted
-  from the input of the ``BUFx2_ASAP7_75t_R`` that the functional SDC
-  drives ``clk`` with, so 15 to 20 ps above the views' table above at SS).
-  Earliest to latest, mean in brackets, in ps:
+  clock_tree_report`` measure it on release 1.2's build folder (extracted
+  wires, derates off, counted from the input of the ``BUFx2_ASAP7_75t_R``
+  that the functional SDC drives ``clk`` with, so 20 to 35 ps above the
+  views' table in *Clocks* at SS). Earliest to latest, mean in brackets,
+  in ps:
 
   ======  =============  =========================  =========================
-  Corner  Sinks          Release 1.2 layout         Release 1.1
+  Corner  Sinks          Release 1.2                Release 1.1
   ======  =============  =========================  =========================
-  SS      1,468 flops    250.8 to 315.3 (292.1)     311.2 to 359.8 (328.7)
+  SS      1,468 flops    250.8 to 315.4 (292.2)     311.2 to 359.8 (328.7)
   SS      14,648 gated   258.6 to 318.9 (289.6)     311.8 to 377.3 (334.9)
-  SS      40 SRAMs       259.7 to 311.9 (282.2)     317.8 to 349.3 (333.2)
+  SS      40 SRAMs       259.7 to 312.0 (282.2)     317.8 to 349.3 (333.2)
   TT      1,468 flops    186.6 to 243.4 (220.8)     227.6 to 257.0 (238.8)
   TT      14,648 gated   192.5 to 240.4 (216.6)     227.6 to 284.4 (244.3)
   TT      40 SRAMs       192.5 to 237.8 (213.9)     230.7 to 255.3 (241.6)
   FF      1,468 flops    152.5 to 205.4 (182.8)     180.4 to 198.8 (188.0)
   FF      14,648 gated   156.1 to 198.4 (177.5)     180.1 to 232.4 (193.4)
-  FF      40 SRAMs       156.3 to 198.0 (177.9)     181.4 to 203.2 (190.2)
+  FF      40 SRAMs       156.3 to 198.1 (177.9)     181.4 to 203.2 (190.2)
   ======  =============  =========================  =========================
 
   Gated flops are those behind one of the block's clock gates; each SRAM
   has a gate of its own. The latest sink at SS is 61 ps under the 380 ps
   cap (1.1: 2.7 ps), so the chip's shared tree may grow by that much ahead
-  of the block's pin before the cap binds. The ungated flops spread
-  further at FF (53 ps against 18 ps) because of the port capture leaves.
+  of the block's pin before the cap binds; in the views' own figures
+  (*Clocks*) the latest ``clk`` sink at SS is 295.9 ps. The ungated flops
+  spread further at FF than at 1.1 because of the port capture leaves.
   The block's own tree moves with its layout: the trials read its latest
-  sink from 316.2 to 365.4 ps, so each new layout needs its insertion read
+  sink from 316.2 to 365.4 ps, so a new layout needs its insertion read
   again.
-- Static drop on that layout, in the release run's IR check: 2.42% on
-  ``VDD`` (16.9 mV at ``g_lane[1].u_lane.u_elig0.u_macro``) and 2.62% on
-  ``VSS`` (18.3 mV at ``g_lane[4].u_lane.u_sub.u_macro``), on the same bump
-  map, with ``VDD`` M6 straps every 5.4 um over the lane macro row.
-- Power at TT on the workload run, before the hold ECO: 140.17 mW = 62.61
-  mW of SRAM Liberty power + 41.6 mW of SRAM figures + 35.96 mW of
-  standard cells (15.88 mW synthesized cells, 9.87 mW clock tree, 9.56 mW
-  repair buffers, 0.65 mW hold, port, slew and remapped cells), against
-  36.16 mW of standard cells at 1.1.
+- ``pclk``'s insertion is within 5 ps of 1.1's at every corner (*Clocks*).
+- Static drop: 2.42% on ``VDD`` and 2.62% on ``VSS`` (1.1: 2.87% and
+  2.62%), on the same bump map, with ``VDD`` M6 straps every 5.4 um over
+  the lane macro row (*Power*).
+- Power at TT on the workload run: 140.2 mW, 35.99 mW of it standard cells
+  (1.1: 140.4 and 36.16 mW); the make-up is in *Power*.
 
 What is not signed off
 ======================
 
-Release 1.0 is signed off: ``make release`` from a clean checkout of commit
-``36977fd`` gave SIGNOFF PASS under the release bars with nothing pending,
+Release 1.2 is signed off: ``make release`` from a clean checkout of commit
+``6f80289`` gave SIGNOFF PASS under the release bars with nothing pending,
 the project's own checks passed, and every view above was built and passed
-its check. Release 1.1 is signed off the same way from commit ``caa56f3``
-(run record *Release 1.1*). What the sign-off does not cover, or covers
-only as an estimate:
+its check (run record *Release 1.2*). Releases 1.0 (commit ``36977fd``)
+and 1.1 (commit ``caa56f3``, run record *Release 1.1*) were signed off the
+same way. What the sign-off does not cover, or covers only as an estimate:
 
 - Timing through the SRAMs rests on their typical-only views, with a 10%
   derate, and their power on the figures of the limits.
-- Static drop on ``VDD`` (2.88% at 1.0, 2.87% at 1.1) is above the 2.7% aim
-  though within the 3% limit; the drop of the chip's own grid down to the M9
-  pins comes on top. More ``VDD`` straps on M6 over the lane row bring it to
-  2.42% in a new layout and 2.51% when added to 1.1's routed layout by ECO
-  (run record *Supply drop: VDD straps over the lane row*); neither layout
-  is released.
+- Static drop is within the block's bump map only; the drop of the chip's
+  own grid down to the M9 pins comes on top of 2.42% (``VDD``) and 2.62%
+  (``VSS``). At 1.0 and 1.1 ``VDD`` was above the 2.7% aim (2.88% and
+  2.87%), though within the 3% limit.
 - DRC ran on 172 sampled windows of the die's 858; LVS traced metal and vias
   to the cells' pins and extracted no device, since ASAP7 has no LVS deck.
 - Two control mutants of the lanes' clock enable survive in sign-off; the

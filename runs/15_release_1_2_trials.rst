@@ -5,8 +5,10 @@ Trials A to I, on clock insertion, the lane group enables, the book and
 credit input paths and the cells, on the way to release 1.2's own
 targets: clock insertion at most 361 ps, the lane row straps in the main
 flow, setup and hold margins kept, and no more cells than release 1.1.
-Trial F is the layout of release 1.2 (run record *Release 1.2*): the
-release run's ``final.def`` equals trial F's byte for byte.
+Trial F is the layout of release 1.2's first run (run record *Release
+1.2, first run*): that run's ``final.def`` equals trial F's byte for
+byte. Release 1.2 (run record *Release 1.2*) is that layout with the hold
+ECO stage.
 
 How they were run: ``make final`` (eight threads) in separate checkouts of
 commit ``0aaccf3`` with the changes below, each with its own build folder
@@ -152,7 +154,8 @@ What each trial decided
 - F: E with the book and credit inputs only: their hold buffers fell from
   1,182 in D to 488, the worst input path reads +12.5 ps, and setup,
   hold, overflow (160, against 228 at 1.1) and insertion (318.9 ps) are
-  within the targets. Cells stay 246 over 1.1's 113,245. Release 1.2.
+  within the targets. Cells stay 246 over 1.1's 113,245. Release 1.2's
+  layout before the hold ECO.
 - G: the delay cells cut hold buffers to 2,783 and cells to 112,553, under
   the cells target, but those cells' pins are hard to reach: overflow
   rose to 751 tracks, and setup fell to +2.8 ps at a group register's input.
@@ -272,18 +275,19 @@ the padding comes back. In trial I the third pass of the macro gate
 balancing also ended worse than the second (the farthest macro +74.6 ps
 against +28.4 ps at the tree stage), though the extracted latest macro pin
 (321.8 ps) stays under the insertion target. Neither is in release 1.2's
-layout, which is trial F's.
+layout, which is trial F's with the hold ECO.
 
 Cells
 -----
 
-Release 1.2's layout has 113,491 cells, 246 over release 1.1's 113,245.
+Trial F's layout has 113,491 cells, 246 over release 1.1's 113,245; with
+the hold ECO, release 1.2 has 114,250 (run record *Release 1.2*).
 Three attempts aimed at the cells within this release's changes: trial F's
 port leaves (3,494 hold buffers against 4,289 in D, 113,491 cells), trial
 G's delay cells (112,553 cells, the only one under the target, but 751
 tracks over the reserve and +2.8 ps of setup), and trial H's smaller hold
 margin (113,272). The target stays open with best 112,553 (trial G, not
-usable) and 113,491 in the release; what limits it is hold padding (3,494
+usable) and 113,491 before the hold ECO; what limits it is hold padding (3,494
 buffers): at macro inputs, scan hops into the group registers, and the
 ingress anchors' live registers, whose hold needs grew once global
 routing replaced the estimated wires: of trial F's hold cells, 1,176 were

@@ -8,7 +8,8 @@ The worst paths in the whole sign-off records (07, 09, 10, 11 and 13) come
 from slack-only sign-off runs of 2026-12-23 on their layouts, rebuilt by
 ``make final`` from commits ``b701ad9``, ``36977fd`` (for 09, 10 and 11,
 whose layout inputs are the same) and ``caa56f3``; each run read the
-recorded setup and hold slack exactly.
+recorded setup and hold slack exactly. Records 16 and 17 take theirs
+from their own release runs.
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +266,7 @@ recorded setup and hold slack exactly.
      - 265 over the reserve
      - 0
      - 16,649 with taps, flow's figure
-   * - 16_release_1_2
+   * - 16_release_1_2_first_run
      - bedcf60
      - release run of 8752f76, SIGNOFF FAIL (29 passed, slack failed on hold), views checked
      - +21.7 (sign-off)
@@ -274,7 +275,7 @@ recorded setup and hold slack exactly.
      - 160 over the reserve
      - 0
      - 16,361
-   * - 16_release_1_2, hold ECO
+   * - 16_release_1_2_first_run, hold ECO
      - bedcf60
      - sign-off's slack check on c64e8bb's layout (8752f76's with the hold ECO); no whole run
      - +21.6 (sign-off)
@@ -283,3 +284,12 @@ recorded setup and hold slack exactly.
      - 160 over the reserve (no new global route)
      - 0
      - 16,633 with taps, flow's figure
+   * - 17_release_1_2
+     - bedcf60
+     - release run of 6f80289 (hold ECO stage included), SIGNOFF PASS (30 passed), own checks and views checked
+     - +21.6 (sign-off)
+     - 0
+     - +9.4 (sign-off)
+     - 160 over the reserve
+     - 0
+     - 16,422

@@ -1,5 +1,5 @@
-Release 1.2
-===========
+Release 1.2, first run
+======================
 
 Run: ``make release SIGNOFF_JOBS=6`` in a clean clone of commit ``8752f76``
 with an empty build folder: kit, synthesis, layout to GDS, ``signoff run -j
@@ -11,8 +11,10 @@ trials* byte for byte, and so does the layout of the clean-clone CI trial
 of the same commit, which ran beside it for 34 minutes and passed 23 of 23
 steps.
 
-Release 1.2 is **not signed off**: sign-off's slack check failed hold at FF
-in the functional mode. Release 1.1 stays the current release.
+This first release run of 1.2 did **not sign off**: sign-off's slack check
+failed hold at FF in the functional mode. The second run, of commit
+``6f80289`` with the hold ECO stage below, signed release 1.2 off (run
+record *Release 1.2*).
 
 Sign-off's verdict
 ------------------

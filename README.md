@@ -16,54 +16,49 @@ the current memory release withdrew the 256x64 shape.
 
 The picture is the routed die of release 1.2, drawn with `flow/picture.tcl`
 (signal wires hidden; `make pictures` draws it from `build/pnr`) from the
-layout that `make final` builds from commit `8752f76`, whose `final.def`
-equals the release run's (release 1.1's is `runs/img/routed_g.png`, release
-1.0's `runs/img/routed.png`). The 24 lane macros form a row along the north
-edge, the 16 level-store macros stand in two 2 x 4 groups against the west
-and east edges with their pins toward the lanes, and the standard cells
-(blue, their M1 rails) fill the rest under the M5 to M7 supply straps,
-which are twice as dense over the lane macro row for `VDD` from 1.2 on.
+build folder of the release 1.2 run of commit `6f80289` (release 1.1's is
+`runs/img/routed_g.png`, release 1.0's `runs/img/routed.png`). The 24 lane
+macros form a row along the north edge, the 16 level-store macros stand in
+two 2 x 4 groups against the west and east edges with their pins toward the
+lanes, and the standard cells (blue, their M1 rails) fill the rest under the
+M5 to M7 supply straps, which are twice as dense over the lane macro row
+for `VDD` from 1.2 on.
 
 ## Targets and results
 
-Release 1.1 is **signed off** and is the current release: `make release
-SIGNOFF_JOBS=6` on a clean clone of commit `caa56f3` with an empty build
-folder gave SIGNOFF PASS under the release bars (30 checks passed), every
-own check passed after it, and the hand-off views were built and checked
-(run record *Release 1.1*). Release 1.0 likewise, from commit `36977fd`
-(run record *Release 1.0*, recorded by commit `923f3f1`).
+Release 1.2 is **signed off** and is the current release: `make release
+SIGNOFF_JOBS=6` on a clean clone of commit `6f80289` with an empty build
+folder gave SIGNOFF PASS under the release bars (30 checks passed, nothing
+pending), every own check passed after it, and the hand-off views were
+built and checked (run record *Release 1.2*, 2 hours 50 minutes). Release
+1.1 was signed off the same way from commit `caa56f3` (run record *Release
+1.1*), and release 1.0 from commit `36977fd` (run record *Release 1.0*,
+recorded by commit `923f3f1`).
 
-Release 1.2 is **not signed off**. Its release run, `make release
-SIGNOFF_JOBS=6` on a clean clone of commit `8752f76` with an empty build
-folder, ended in SIGNOFF FAIL: 29 checks passed, and its slack check failed hold
-at FF in the functional mode by 3.2 ps at 30 book and credit inputs (run
-record *Release 1.2*). The flow had read those at +8.6 ps, because it
-counts the port budgets from a register near the mean arrival at SS and FF
-together, and sign-off from the register nearest FF's own mean. Commit
-`c64e8bb` adds a hold ECO stage on the routed layout against that register
-(`flow/hold_eco.tcl`); on the same layout, sign-off's slack check then
-passed in both modes at every corner, setup +21.6 ps at SS and hold +9.4 ps at FF (a partial run, not a release). A whole release run of the
-current flow is the next step. The layout of 1.2 takes back the clock
-insertion margin that 1.1 had spent (318.9 ps against the 380 ps cap; 1.1:
-377.3 ps) and meets the 2.7% drop aim on both rails (2.42% / 2.62%) with
-the lane row straps in the main flow.
+A first release run of 1.2, of commit `8752f76`, failed hold at FF by 3.2
+ps at 30 book and credit inputs (run record *Release 1.2, first run*): the
+flow counted the port budgets from a register near the mean arrival at SS
+and FF together, and sign-off from the register nearest FF's own mean.
+Commit `c64e8bb` added a hold ECO stage on the routed layout against that
+register (`flow/hold_eco.tcl`), which release 1.2 carries. Release 1.2
+takes back the clock insertion margin that 1.1 had spent (318.9 ps
+against the 380 ps cap; 1.1: 377.3 ps) and meets the 2.7% drop aim on
+both rails (2.42% / 2.62%) with the lane row straps in the main flow.
 
-The 1.2 column below gives the release 1.2 run of `8752f76` where sign-off
-measured it, and marks the figures of the current flow (`c64e8bb` and
-later: `8752f76`'s layout with the hold ECO) apart.
+The 1.2 column below is the release 1.2 run of `6f80289`.
 
 | Target | Specification | 1.0 | 1.1 | 1.2 | Run | State at 1.2 |
 |---|---|---|---|---|---|---|
 | Scan time | at most 256 cycles | 256 | 256 | 256 | sign-off bench, workload run | met |
 | Change-to-view latency | at most 15 cycles | 11 on RTL and final netlist | 11 on RTL and final netlist | 11 on RTL and final netlist | sign-off bench and gatesim | met |
-| Cells | about 83,000 (ceiling 166,000) | 90,249 synthesized, 112,356 after routing | 90,152 synthesized, 113,245 after routing | 90,152 synthesized, 113,491 after routing (current flow: 114,250) | sign-off size, final netlist (fill and taps aside) | met |
+| Cells | about 83,000 (ceiling 166,000) | 90,249 synthesized, 112,356 after routing | 90,152 synthesized, 113,245 after routing | 90,152 synthesized, 114,250 after routing | sign-off size, final netlist (fill and taps aside) | met |
 | Withdrawn 256x64 shape | no instance | refused at link | refused at link | refused at link | `make test-withdrawn` | met |
-| Setup at SS, 711 ps, 5% OCV | WNS >= 0 | +17.5 ps | +16.7 ps | +21.7 ps (current flow: +21.6 ps in a slack-only run) | sign-off slack | met |
-| Hold at FF | WNS >= 0 | +7.9 ps | +9.5 ps | -3.2 ps, 30 ends (current flow: +9.4 ps in a slack-only run) | sign-off slack | failed at `8752f76`; met in the current flow's slack-only run |
+| Setup at SS, 711 ps, 5% OCV | WNS >= 0 | +17.5 ps | +16.7 ps | +21.6 ps | sign-off slack | met |
+| Hold at FF | WNS >= 0 | +7.9 ps | +9.5 ps | +9.4 ps | sign-off slack | met |
 | Clock insertion delay | at most 380 ps | 338.7 ps latest (SS) | 377.3 ps latest (SS) | 318.9 ps latest (SS) | `make check_clock` | met, 61.1 ps to spare |
 | Outline | 1.24 to 1.26 : 1, at most 83,010 um2, 57% at the start | 321.57 x 258.12 um, 83,004 um2, aspect 1.2458 | the same | the same | sign-off goals, `make check_floorplan` | met |
 | Pin edges | as specified | 0 pins off their edge | 0 | 0 | `make check_floorplan` | met |
-| SLVT share | at most 32% of cells | 25.5% | 24.3% | 25.7% | `make check_vt` | met |
+| SLVT share | at most 32% of cells | 25.5% | 24.3% | 25.6% | `make check_vt` | met |
 | Layers | signals M1 to M7, M8 and M9 power | no signal above M7 | no signal above M7 | no signal above M7 | `make check_floorplan` | met |
 | Router DRC | no marker | 0 | 0 | 0 | `make layout_gate`, sign-off routing | met |
 | Scan | 16 core chains and one APB chain | 17 chains, 16,161 flops, shift passes | 17 chains, 16,161 flops, shift passes | 17 chains, 16,161 flops, shift passes | `make checks` | met |
@@ -73,7 +68,7 @@ later: `8752f76`'s layout with the hold ECO) apart.
 | LVS, DRC, electrical | kit deck clean | pass | pass | pass | sign-off lvs, drc, electrical | met |
 | Coverage | 90% lines and branches | 99.4% lines, 99.5% branches | 99.4% lines, 99.5% branches | coverage check passed (RTL as at 1.1) | sign-off coverage | met |
 | Mutants | sign-off bars | 30 of 30 and 18 of 20 caught | 30 of 30 and 18 of 20 caught | mutants check passed, survivors 96 and 111 as at 1.1 | sign-off mutants | met |
-| Hand-off views | each view built and checked | all six checks pass | all six checks pass | built from the failed run's layout, all six checks pass; not handed over | `make handoff_checks`, `make test_handoff_checks` | met for that layout |
+| Hand-off views | each view built and checked | all six checks pass | all six checks pass | all six checks pass | `make handoff_checks`, `make test_handoff_checks` | met |
 
 ### Release 1.2 targets
 
@@ -83,57 +78,61 @@ macro clock pin of `clk`, extracted wires, derates off). Standard-cell
 power is sign-off's per-instance power table at TT on the workload run,
 less the 40 SRAMs (`scripts/power_groups.py`). The 1.1 column is run
 record *Release 1.1*, the 1.2 column run record *Release 1.2*; the
-attempts behind 1.2 are in run record *Release 1.2 trials* (trials A to I),
-and those behind 1.1's in *Power recovery for release 1.1* and *Supply
-drop: VDD straps over the lane row*.
+attempts behind 1.2 are in run records *Release 1.2 trials* (trials A to
+I) and *Release 1.2, first run*, and those behind 1.1's in *Power
+recovery for release 1.1* and *Supply drop: VDD straps over the lane row*.
 
 | Target | 1.1 | 1.2 | State |
 |---|---|---|---|
 | Clock insertion, at most 361 ps | 377.3 ps | 318.9 ps | met |
-| Static drop, at most 2.7% per rail, in the main flow's layout | 2.87% / 2.62% | 2.42% / 2.62% | met (release 1.2 run of `8752f76`; the hold ECO adds no supply change) |
+| Static drop, at most 2.7% per rail, in the main flow's layout | 2.87% / 2.62% | 2.42% / 2.62% | met |
 | no M7 signal track lost | yes | yes: the added straps are on M6 | met |
 | no rise in global-route overflow against 1.1 | 228 tracks over the reserve | 160 | met |
-| committed bump file equal to the built one | yes | yes (`make check_bumps`, CI trial of `8752f76`) | met |
-| Setup WNS at SS, at least +10 ps, both modes | +16.7 ps | +21.7 ps at `8752f76` (current flow: +21.6 ps in a slack-only run) | met |
-| Hold WNS at FF, at least +5 ps, both modes | +9.5 ps | -3.2 ps at `8752f76` (current flow: +9.4 ps in a slack-only run) | failed at `8752f76`; met by the current flow in a slack-only run, not yet in a release run |
-| Standard-cell power, at most 38.9 mW | 36.16 mW | 35.96 mW (before the hold ECO) | met |
-| Cells after routing, not above 1.1's 113,245 | 113,245 | 113,491 (current flow: 114,250) | open after three attempts (trials F, G, H); best 112,553 (trial G, whose overflow and setup rule it out) |
-| Cells after routing, at most 105,000 (1.1's target) | 113,245 | 113,491 | open, as at 1.1 (best 111,804, release 1.1 trial B) |
-| SLVT share, at most 32% | 24.3% | 25.7% | met |
+| committed bump file equal to the built one | yes | yes (`make check_bumps` in CI, which passed on commit `6f80289`) | met |
+| Setup WNS at SS, at least +10 ps, both modes | +16.7 ps | +21.6 ps (func), +56.9 ps (shift) | met |
+| Hold WNS at FF, at least +5 ps, both modes | +9.5 ps | +9.4 ps (func), +12.3 ps (shift) | met |
+| Standard-cell power, at most 38.9 mW | 36.16 mW | 35.99 mW | met |
+| Cells after routing, not above 1.1's 113,245 | 113,245 | 114,250 | open after three attempts (trials F, G, H); best 112,553 (trial G, whose overflow and setup rule it out) |
+| Cells after routing, at most 105,000 (1.1's target) | 113,245 | 114,250 | open, as at 1.1 (best 111,804, release 1.1 trial B) |
+| SLVT share, at most 32% | 24.3% | 25.6% | met |
 | Latency on the final netlist, at most 15 cycles | 11 | 11 | met |
 | No 256x64 instance | none | none | met |
-| SIGNOFF PASS under the release bars | yes | no: SIGNOFF FAIL on hold at `8752f76` | open: the current flow awaits a whole release run |
+| SIGNOFF PASS under the release bars | yes | yes | met |
 
 Block power as sign-off reports it (`power_mw`) is the per-instance table
 plus the limits' figure for each SRAM (16 x 1.5, 16 x 0.8 and 8 x 0.6 mW =
 41.6 mW): for 1.0, 147.47 mW = 62.62 mW of SRAM Liberty power + 41.6 mW of
 SRAM figures + 43.25 mW of standard cells; for 1.1, 140.37 mW = 62.61 mW +
-41.6 mW + 36.16 mW; for the release 1.2 run of `8752f76`, 140.17 mW = 62.61 mW + 41.6 mW + 35.96 mW
-(15.88 mW synthesized cells, 9.87 mW clock tree, 9.56 mW repair buffers and
-0.65 mW hold, port, slew and remapped cells). The hold ECO's 759 buffers
-add to that; sign-off has not measured the current flow's power.
+41.6 mW + 36.16 mW; for 1.2, 140.2 mW = 62.61 mW + 41.6 mW + 35.99 mW
+(15.87 mW synthesized cells, 9.87 mW clock tree, 9.56 mW repair buffers,
+0.22 mW hold buffers and 0.46 mW port, slew and remapped cells).
 
-What release 1.2 changed in the layout, all in the clock tree stage and
-the floorplan's grid (run record *Release 1.2 trials*): the tree's buffers
-and the macro clock gates are SLVT, which alone took 58 ps off the latest
-arrival; each lane group gate gets one buffer ahead of its clock pin, so
-that the gate is clocked later and its enable gains the slack that the
-group registers' outputs had (+38.1 ps at the enables in the flow, against
-+10.3 ps at 1.1); the registers that capture from `bk_*` and `cu_*` get
-leaf buffers of their own, 20 ps before the mean arrival, since hold
-repair had padded those inputs at FF with chains whose delay at SS set
-their setup (their hold buffers fell from 1,182 to 488); and the `VDD`
-straps over the lane macro row are on by default.
+What release 1.2 changed in the layout, in the clock tree stage, the
+floorplan's grid and a hold ECO after routing (run records *Release 1.2
+trials* and *Release 1.2, first run*): the tree's buffers and the macro
+clock gates are SLVT, which alone took 58 ps off the latest arrival; each
+lane group gate gets one buffer ahead of its clock pin, so that the gate
+is clocked later and its enable gains the slack that the group registers'
+outputs had (+38.1 ps at the enables in the flow, against +10.3 ps at
+1.1; no group enable is among 1.2's five worst setup paths); the
+registers that capture from `bk_*` and `cu_*` get leaf buffers of their
+own, 20 ps before the mean arrival, since hold repair had padded those
+inputs at FF with chains whose delay at SS set their setup (their hold
+buffers fell from 1,182 to 488); the `VDD` straps over the lane macro row
+are on by default; and a hold ECO at FF after routing counts the port
+budgets from the register that sign-off takes at FF alone (759 hold
+buffers, 1,385 nets routed again, 0 router DRC markers).
 
-What limits the open one: the cells. Hold padding (3,494 buffers) is most
-of the difference to 1.1: at macro inputs, at scan hops into the group
-registers, and at the ingress anchors' live registers, whose hold needs
-grow once global routing replaces the estimated wires. Offering delay
-cells to hold repair met the count (112,553) but crowded the routing (751
-tracks over the reserve) and lost setup (+2.8 ps in the flow); a smaller
-hold margin saved 34 buffers. The 105,000 target of 1.1 stays open for the
-reason given there: the eligibility and matrix fan-out buffers, which the
-RTL freeze keeps.
+What limits the open one: the cells. Hold padding (4,253 buffers in 1.2,
+759 of them from the ECO) is most of the difference to 1.1: at macro
+inputs, at scan hops into the group registers, at the ingress anchors'
+live registers, whose hold needs grow once global routing replaces the
+estimated wires, and at the book and credit inputs against sign-off's FF
+reference. Offering delay cells to hold repair met the count (112,553)
+but crowded the routing (751 tracks over the reserve) and lost setup
+(+2.8 ps in the flow); a smaller hold margin saved 34 buffers. The
+105,000 target of 1.1 stays open for the reason given there: the
+eligibility and matrix fan-out buffers, which the RTL freeze keeps.
 
 Known weaknesses: two mutants of the lanes' clock enable survive in sign-off,
 because they only clock idle lanes and change nothing at the ports, which is
@@ -146,19 +145,19 @@ derate.
 
 ## Releases
 
-| Item | Release 1.0 | Release 1.1 | Release 1.2 attempt |
+| Item | Release 1.0 | Release 1.1 | Release 1.2 |
 |---|---|---|---|
-| Commit built | `36977fd` (layout inputs as at `d08094d`, RTL frozen at `b214a56`) | `caa56f3` (layout inputs as at `bedcf60`) | `8752f76` (RTL as at `bedcf60`); not released |
-| Commit that records it | `923f3f1` | the commit that adds run record *Release 1.1* | the commit that adds run record *Release 1.2* records the attempt |
-| Rebuilding it | `make release` in a clean checkout of `36977fd` | `make release` in a clean checkout of `caa56f3` | `make release` in a clean checkout of `8752f76` repeats the attempt; the current flow adds the hold ECO (`c64e8bb`) |
-| Run | `make release SIGNOFF_JOBS=4`, clean clone, empty build folder, exit 0 | `make release SIGNOFF_JOBS=6`, clean clone, empty build folder, exit 0 | `make release SIGNOFF_JOBS=6`, clean clone, empty build folder, exit 2 (sign-off failed; the own checks and views ran on), 3 hours 7 minutes |
-| Sign-off | SIGNOFF PASS under `--release`, 30 checks passed, nothing pending | SIGNOFF PASS under `--release`, 30 checks passed, nothing pending | SIGNOFF FAIL under `--release`: 29 passed, slack failed (hold at FF, -3.2 ps, 30 ends) |
+| Commit built | `36977fd` (layout inputs as at `d08094d`, RTL frozen at `b214a56`) | `caa56f3` (layout inputs as at `bedcf60`) | `6f80289` (RTL as at `bedcf60`, layout inputs as at `c64e8bb`) |
+| Commit that records it | `923f3f1` | the commit that adds run record *Release 1.1* | the commit that adds run record *Release 1.2* |
+| Rebuilding it | `make release` in a clean checkout of `36977fd` | `make release` in a clean checkout of `caa56f3` | `make release` in a clean checkout of `6f80289` |
+| Run | `make release SIGNOFF_JOBS=4`, clean clone, empty build folder, exit 0 | `make release SIGNOFF_JOBS=6`, clean clone, empty build folder, exit 0 | `make release SIGNOFF_JOBS=6`, clean clone, empty build folder, exit 0, 2 hours 50 minutes |
+| Sign-off | SIGNOFF PASS under `--release`, 30 checks passed, nothing pending | SIGNOFF PASS under `--release`, 30 checks passed, nothing pending | SIGNOFF PASS under `--release`, 30 checks passed, nothing pending |
 | Own checks | floorplan, clock insertion, SLVT share, layout gate, scan shift, four-state, equivalence: all pass | the same seven checks: all pass | the same seven checks: all pass |
-| Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF at SS, TT and FF, SDC by mode, constraint notes, scan description: built, each check passes | the same views: built, each check passes | the same views, built from this layout: each check passes; not handed over |
+| Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF at SS, TT and FF, SDC by mode, constraint notes, scan description: built, each check passes | the same views: built, each check passes | the same views: built, each check passes |
 | Power (`power_mw`, TT, workload run) | 147.5 mW, 43.3 mW of it standard cells | 140.4 mW, 36.2 mW of it standard cells | 140.2 mW, 36.0 mW of it standard cells |
-| Run record | *Release 1.0* | *Release 1.1* | *Release 1.2* |
+| Run record | *Release 1.0* | *Release 1.1* | *Release 1.2* (the failed first run: *Release 1.2, first run*) |
 | Worst paths | five setup paths at SS and five hold paths at FF in run record *Release 1.0* (from a slack-only run on the rebuilt layout, equal figures) | the same in run record *Release 1.1* | five setup paths at SS and five hold paths at FF in run record *Release 1.2*, from the release run |
-| Integration notes | *Mersey-BVG integration notes* (in `doc/`), with the pin map, clocks, resets, port budgets, supplies, scan and what is not signed off | the same notes, with 1.1's figures and 1.0's beside them, the power composition and the SRAM cells that the GDS holds as outlines | not the hand-off: a section on the 1.2 layout's clock insertion by kind of sink and corner, drop and power |
+| Integration notes | *Mersey-BVG integration notes* (in `doc/`), with the pin map, clocks, resets, port budgets, supplies, scan and what is not signed off | the same notes, with 1.1's figures and 1.0's beside them, the power composition and the SRAM cells that the GDS holds as outlines | the same notes, with 1.2's figures and 1.1's beside them, and clock insertion by kind of sink and corner |
 
 No tag marks any release: each is named by the commit it was built from.
 
@@ -206,14 +205,14 @@ of commit `c3e96c3` passed all 23 steps in 26 minutes beside a sign-off IR
 run and a layout run, and one of commit `048015d` (the straps' layout
 option and ECO stage added, both off in CI) all 23 in 31 minutes beside a
 partial sign-off run. With the release 1.2 layout, a trial of commit
-`8752f76` passed all 23 steps in 34 minutes beside the release 1.2 run
-(its layout equal to the release run's), and one of commit `c64e8bb`
-(the hold ECO stage added) passed all 23 in 25 minutes beside a sign-off
-slack run.
+`8752f76` passed all 23 steps in 34 minutes beside release 1.2's first
+run (its layout equal to that run's), one of commit `c64e8bb` (the hold
+ECO stage added) passed all 23 in 25 minutes beside a sign-off slack run,
+and CI passed on commit `6f80289`, release 1.2's, in 27 minutes.
 `make signoff` and `make release` rebuild the layout and run the whole
 sign-off; they run outside CI. The release 1.0 run took 3 hours 2 minutes
 with four jobs (`make release SIGNOFF_JOBS=4`), 2 hours 39 of them in
-sign-off; the release 1.1 run took 2 hours 59 minutes (about 2 hours 35 of them in sign-off) with six jobs.
+sign-off; the release 1.1 run took 2 hours 59 minutes (about 2 hours 35 of them in sign-off) with six jobs, and the release 1.2 run 2 hours 50 minutes with six jobs (sign-off's last check ended at 2 hours 30 minutes).
 
 ## Layout of the repository
 
@@ -235,27 +234,26 @@ sign-off; the release 1.1 run took 2 hours 59 minutes (about 2 hours 35 of them 
 
 The one list of open items is `tb/pending`. It is empty, as the release
 bars need: the locked copy's row `*` is dropped, which the lock allows.
-Release 1.1, the current release, has nothing open that sign-off judges.
-These stand open for release 1.2, with figures from its release run of
-`8752f76` unless marked:
+Release 1.2, the current release, has nothing open that sign-off judges.
+These stand open against the project's own targets, with figures from the
+release 1.2 run:
 
-- Cells after routing: 113,491, 246 over release 1.1's 113,245, which is
-  1.2's target (114,250 in the current flow, with the hold ECO's 759
-  buffers), after three attempts (trials F, G and H of run record
+- Cells after routing: 114,250, 1,005 over release 1.1's 113,245, which
+  is 1.2's target, after three attempts (trials F, G and H of run record
   *Release 1.2 trials*; best 112,553 with delay cells in hold repair,
   which left 751 tracks over the global router's reserve and +2.8 ps of
   setup). Hold padding is the difference: at macro inputs, scan hops into
-  the group registers and the ingress anchors' live registers. 1.1's
-  target of 105,000 stays open too: at 1.0, 9,792 of the 16,126 repair
-  buffers drove the eligibility bits (64 loads each) and the matrix bits
-  (eight lanes across the die), and a cut needs a change of the lanes'
-  stage A fan-out, which the RTL freeze keeps out.
-- SIGNOFF PASS for release 1.2: the release run failed hold at FF (-3.2
-  ps, 30 book and credit inputs into the credit and ingress tail
-  registers; run record *Release 1.2*). The hold ECO stage of `c64e8bb`
-  repairs it in the flow: on the same layout, sign-off's slack check (`--only slack`, 46 minutes) passed 48 of 48 items, setup +21.6 ps at SS and hold +9.4 ps at FF, and a clean-clone CI trial of `c64e8bb` passed 23 of 23 steps in 25 minutes, its layout equal to that run's. No whole sign-off, no release bars
-  and no hand-off view check have judged the current flow's layout; a
-  release run of it (about three hours) is the next step.
+  the group registers, the ingress anchors' live registers and, since the
+  hold ECO (759 buffers), the book and credit inputs against sign-off's
+  FF reference. 1.1's target of 105,000 stays open too: at 1.0, 9,792 of
+  the 16,126 repair buffers drove the eligibility bits (64 loads each)
+  and the matrix bits (eight lanes across the die), and a cut needs a
+  change of the lanes' stage A fan-out, which the RTL freeze keeps out.
+- The flow's own hold repair before routing still counts the port budgets
+  from a register near the mean at SS and FF together; only the ECO stage
+  counts them as sign-off does at FF. Repairing against sign-off's
+  reference from the start could save part of the ECO's buffers; it has
+  not been tried.
 - Two clock-enable mutants survive in sign-off (the design review, item
   B12); `make check_lane_clock` covers the rule that they break.
 - Timing and power through the SRAMs rest on their typical-only views and
@@ -265,10 +263,13 @@ These stand open for release 1.2, with figures from its release run of
   layouts on one grid (trials F, G and H), but the same flow without the
   lane row straps (trial I) left them at +3.3 ps in the flow's timing,
   since the leaves landed up to 15 ps after their target there. Release
-  1.2's layout has them at +12.5 ps (flow); a change of grid or tree can
-  still move them by about 10 ps. In trial I the macro gates' third
-  balancing pass also ended worse than the second; release 1.2's layout
-  is not affected.
+  1.2 has them at +24.8 ps in sign-off (setup at SS); a change of grid or
+  tree can still move them by about 10 ps. In trial I the macro gates'
+  third balancing pass also ended worse than the second; release 1.2's
+  layout is not affected.
+- `runs/signoff.csv` still holds release 1.1's candidate figures; release
+  1.2's lie within the record check's bounds of them, and a `--record`
+  run has not renewed them.
 
 The RTL was frozen at commit `b214a56` (see the specification, section RTL
 freeze) for release 1.0. Commits `7873b0d` and `bedcf60` change the lane's
