@@ -29,3 +29,11 @@ proc repair_electrical {} {
 proc keep_port_buffers {} {
   set_opt_config -keep_port_buffers 1
 }
+
+# Setup repair on the extracted wires of a routed layout: sizes and
+# buffers, routes what changed, extracts again, and takes back a round
+# that does not gain. Hold is left to the caller, and long nets are not
+# moved to other layers.
+proc repair_routed_setup {margin} {
+  repair_routed_timing -rounds 3 -setup_margin $margin -skip_hold -skip_layers
+}
