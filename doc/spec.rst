@@ -991,6 +991,118 @@ before sign-off. In the same network, M6 straps every 5.4 um per net bring
 the subscription macros to about 8 mV. These figures are estimates until the
 sign-off IR run, which reports the drop per net.
 
+Spare cells and metal-only changes
+==================================
+
+The base layers of the block are made once. A fix or a late request after
+that is made in metal only, with spare cells that the base already holds, so
+the layout carries groups of spare cells from release 1.3 on.
+
+Groups and reach
+----------------
+
+Every standard-cell row site lies within 30 um of a spare cell. The groups
+cover all of the standard-cell area: the core between the level-store
+columns, the band under the lane macro row, the corners beside that row, the
+channels beside the level-store macros, and the south area by the APB
+registers and the scan ports. The placement stage plans them once the
+design's cells have places: candidates on a 40 um grid, each moved to the
+nearest row site within 20 um, and then a group at the row site farthest from
+every group, until every sampled site (every fourth row, every 2 um) lies
+within 24 um of a group's centre. The 6 um between the plan's reach and the
+required one are for a group's spread when it is legalized. The spares are
+then kept from every repair and sizing step, fixed in place after the first
+legalization, and left out of the scan chains and the clock tree. ``make
+check_spares`` measures the reach on the final layout exactly, for every row
+site, together with the mix, the ties and the Vt below; it runs in continuous
+integration, and ``make test_check_spares`` sees it fail on a copy of the
+layout with one group taken out.
+
+Mix
+---
+
+Each group holds the same 19 cells, all LVT (no spare is SLVT). The kinds
+follow the changes that the control logic would take: a changed enable or
+handshake term in the scheduler, the credit path or the merge, and a new
+``CTRL`` bit on ``pclk`` with its two-flop synchronizer on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Cell
+     - Count
+     - For
+   * - ``SDFHx1``
+     - 2
+     - a new register bit, or a synchronizer stage; the scan flop that the
+       design's registers use, so a spare flop can join a chain
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - a changed enable or handshake term
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - and-or terms: a grant, a bank-free or a load-enable condition
+   * - ``AO22x1``
+     - 1
+     - a two-input multiplexer, with a spare inverter on the select (the kit
+       has no multiplexer cell)
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - a compare bit, or a switched polarity
+   * - ``INVx2``
+     - 2
+     - a polarity, a select, or an inverter pair for hold
+   * - ``BUFx4f``
+     - 2
+     - a net of 30 um and more, or hold padding
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - the group's tie nets, and a constant of either value for a change
+
+Every input is tied through its group's tie cells: the inputs of the NAND,
+AOI21, AOI22 and AO22 cells high and all others low, so each spare's output
+is fixed. Outputs are open. The spare flops have D, SI, SE and CLK tied low,
+so they never toggle, are on no clock, and are outside the scan chains. The
+counts and shares of the layout are given in the run record of the release
+and in the integration notes; every figure of the flow and of the project's
+checks (cells, SLVT share, power by group, scan chains) gives the spares
+apart from the design's cells. The cells are named ``spare_gNN_KIND_i``,
+``spare_gNN_tielo`` and ``spare_gNN_tiehi``, and the tie nets
+``spare_gNN_tie0`` and ``spare_gNN_tie1``.
+
+Metal-only changes
+------------------
+
+A metal-only change may rewire signal metal M1 to M7 and the vias between
+them. It keeps every cell and filler in its place, the M8 and M9 supplies and
+their vias, the pins and their order, and the die and core outline. The
+change is a patch of connections, written by hand, since no tool computes a
+functional patch: which spare cells take which nets, and which pins leave
+which nets. ``make eco PATCH=eco/NAME.tcl`` reads the base's routed database,
+applies the patch in a folder of its own (``build/eco/NAME``), stops if any
+cell was added, removed, resized or moved, routes only the changed nets again
+on M2 to M7, and writes the database, DEF, netlist and GDS. The flow has no
+metal fill; filler cells stay, since no cell moves. The base build is only
+read. The sign-off configuration of a change (``signoff/mersey_bvg_eco.toml``)
+has the same limits and settings as the base's and compares the change with
+the base's routed layout (its ``frozen`` check); a change of function takes
+``logic`` off its kept list and names the resynthesized netlist.
+
+A spare flop taken into the function goes on a leaf net of the clock tree
+that already clocks the registers it talks to (for ``clk``, a net driven by a
+tree buffer of the same gated or ungated branch; for ``pclk``, the APB tree
+in the south area), so its clock arrives with theirs; the leaf's slew and the
+flop's skew are checked at sign-off. Its SE pin goes to the nearest leaf of
+the ``scan_en`` tree. It joins the scan chain of its clock between two
+neighbouring flops of that chain: the earlier flop's QN net moves from the
+later flop's SI to the spare's SI, and the spare's QN drives the later flop's
+SI. Each stage inverts, so the chain grows by one flop and one inversion; the
+chain lengths that the stitching step logged and the scan description of the
+integration notes are then given anew from the patched netlist, and the scan
+shift check runs on it. A spare flop that a change leaves outside the chains
+is untestable, and the change's record says so.
+
 RTL freeze
 ==========
 

@@ -68,8 +68,13 @@ foreach inst [$block getInsts] {
 # platform's mean of all layers. Buffers are SLVT: LVT buffers gave 377 ps
 # of insertion at 1.1 against the 380 ps cap, and the tree's 1,400 buffers
 # add about 0.07 mW of leakage at TT and 1.3 points of SLVT share as SLVT.
+# The skew bound is 25 ps: with hold counted from sign-off's FF register,
+# a bound of 35 ps left 1,716 ends under the hold margin at this stage and
+# 5,199 hold buffers in the routed layout, and 25 ps left 1,469 and 4,223,
+# with the registers' latency at SS within 290 to 308 ps either way (run
+# record "Release 1.3 trials").
 set_wire_rc -clock -layer M5
-build_clock_tree 35 -root_buf BUFx16f_ASAP7_75t_SL \
+build_clock_tree 25 -root_buf BUFx16f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 
 foreach {pin net} $macro_clocks {

@@ -1,15 +1,13 @@
-# Hold at FF against sign-off's reference register: an ECO on the routed
-# layout
+# Repair on the routed wires: setup where the detailed router's wires
+# pushed it under a floor, and hold at FF, by buffers that move no cell
 #
-# The port budgets count from a register clocked at the mean arrival
-# (at_mean_arrival). With both corners loaded, the flow takes one register
-# near the mean at SS and FF together; sign-off loads one corner at a time
-# and takes, at FF, the register nearest FF's own mean. On release 1.2's
-# first layout the two were about 12 ps apart at FF, and 30 book and credit
-# inputs that the flow held at over +8 ps missed hold by up to 3.2 ps in
-# sign-off. This stage adds to every port's minimum delay the same budget
-# counted from the register nearest the mean at FF, repairs hold on the
-# routed wires without moving any cell, and routes the changed nets again.
+# The port budgets count from the registers that sign-off takes at each
+# corner (flow/port_budgets.tcl), in this stage as in every repair before
+# it. Release 1.2 counted them here alone, from a mixed SS and FF register
+# before, and this stage then added 759 hold buffers; with the budgets
+# counted alike from the first repair on, it only mends what the detailed
+# router's wires changed against the global routes, if hold at FF falls
+# under a floor there, and it reports how many buffers that took.
 
 set stage_input 5_route
 set fast_corner 1
@@ -19,29 +17,47 @@ set dbu [$block getDefUnits]
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 extract_for_timing
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
+puts [format "hold_eco: before the repair, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+set cells_before [llength [$block getInsts]]
 
-# The register nearest the mean clock arrival at FF alone, as sign-off
-# takes it in its FF session
-set latencies [::clock_arrival::sinks clk]
-if {![dict exists $latencies ff]} {
-  error "hold_eco: no register latencies at FF"
+# Setup on the routed wires
+# The detailed router's wires can cost a few picoseconds against the
+# global routes that the last repair saw (on one layout of release 1.3,
+# 7.6 ps on a credit input path, from +7.3 to -0.3 ps). Where setup at SS
+# falls under the floor, the routed-timing repair sizes and buffers on the
+# extracted wires, routes what it changed and extracts again, and keeps a
+# round only if it gains. Hold is left to the step below.
+set setup_floor 3.0
+if {$setup_before < $setup_floor} {
+  set_thread_count 8
+  repair_routed_setup [expr {$setup_floor + 2.0}]
+  extract_for_timing
+  set hold_before [sta::worst_slack -min]
+  puts [format "hold_eco: after the setup repair, %d cells more, setup %.1f ps, hold %.1f ps" \
+    [expr {[llength [$block getInsts]] - $cells_before}] [sta::worst_slack -max] $hold_before]
 }
-set ff_latencies [dict get $latencies ff]
-set ff_mean [::clock_arrival::mean $ff_latencies]
-set ranked [lmap {pin latency} $ff_latencies {
-  list [expr {abs($latency - $ff_mean)}] [get_full_name $pin] $pin
-}]
-set ff_reference [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
-puts [format "hold_eco: mean arrival at FF %.1f ps, reference %s" $ff_mean [get_full_name $ff_reference]]
 
-# The hold budgets again, from that register. -add_delay keeps the SDC's
-# own, so each port's hold is checked against both references.
-set core_at_ff [list -clock clk -reference_pin $ff_reference]
-set_input_delay {*}$core_at_ff -min 0 -add_delay \
-  [get_ports {bk_valid bk_data[*] cu_valid cu_data[*] vw_ready}]
-set_output_delay {*}$core_at_ff -min 0 -add_delay \
-  [get_ports {bk_ready cu_ready vw_valid vw_data[*]}]
-puts [format "hold_eco: hold at FF before the repair %.1f ps" [sta::worst_slack -min]]
+# No hold repair where hold already meets the floor on the routed wires.
+# The repair would otherwise still pad ends that meet hold narrowly,
+# against coupling that no limit of the specification asks for: on the
+# first layout of release 1.3, 250 buffers at a worst hold of +10.2 ps.
+# The stage then passes the routed layout on as it stands.
+set hold_floor 8.0
+if {$hold_before >= $hold_floor} {
+  write_db $pnr_dir/6_eco.odb
+  if {$setup_before < $setup_floor} {
+    detailed_route -output_drc $pnr_dir/6_eco.drc.rpt -verbose 1
+    check_antennas -report_file $pnr_dir/6_eco.antenna.rpt
+    write_db $pnr_dir/6_eco.odb
+  } else {
+    file copy -force $pnr_dir/5_route.drc.rpt $pnr_dir/6_eco.drc.rpt
+    file copy -force $pnr_dir/5_route.antenna.rpt $pnr_dir/6_eco.antenna.rpt
+  }
+  puts [format "hold_eco: hold %.1f ps meets the floor of %.1f ps: 0 hold buffers added" $hold_before $hold_floor]
+  exit
+}
 
 # Repair: only new hold buffers, placed into free sites; the cells already
 # placed are locked while they are legalized.

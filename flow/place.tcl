@@ -34,6 +34,14 @@ foreach inst [$block getInsts] {
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -routability_target_rc_metric 0.9
 
+# Spare cells
+# Created once the design's cells have places, so that the groups take
+# sites among them and not the placer's spreading room; kept from the
+# repairs, and fixed once legal.
+source [file dirname [info script]]/spares.tcl
+create_spares
+keep_spares
+
 # Scan chains
 source [file dirname [info script]]/scan_stitch.tcl
 
@@ -51,6 +59,7 @@ keep_port_buffers
 estimate_parasitics -placement
 repair_electrical
 detailed_placement
+fix_spares
 improve_placement
 estimate_parasitics -placement
 

@@ -21,10 +21,10 @@ PNR_ENV = BUILD=$(BUILD) KIT=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_HOOKS=$(
 CHECK_ENV = BUILD=$(BUILD) KIT=$(KIT) LIMITS=signoff/mersey_bvg.limits.toml
 PICTURE_ENV = QT_QPA_PLATFORM=offscreen BUILD=$(BUILD) KIT=$(KIT)
 
-FLOORPLAN_SCRIPTS = flow/setup.tcl $(LAYOUT_HOOKS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+FLOORPLAN_SCRIPTS = flow/setup.tcl flow/port_budgets.tcl $(LAYOUT_HOOKS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
   flow/scan_swap.tcl flow/pdn.tcl flow/bumps.tcl
 
-.PHONY: floorplan place grt cts route final pictures clock_tree_report check_floorplan test_check_floorplan check_clock test_check_clock check_vt test_check_vt check_bumps test_check_bumps
+.PHONY: floorplan place grt cts route final pictures clock_tree_report check_floorplan test_check_floorplan check_clock test_check_clock check_vt test_check_vt check_bumps test_check_bumps check_spares test_check_spares
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 place: $(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.png
@@ -42,8 +42,8 @@ $(PNR_DIR)/1_floorplan.odb: $(NETLIST) $(FUNC_SDC) $(KIT)/macros.txt $(FLOORPLAN
 	$(PNR_ENV) $(PNR) flow/floorplan.tcl > $(PNR_DIR)/1_floorplan.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/1_floorplan.log; exit 1; }
 
-$(PNR_DIR)/2_place.odb: $(PNR_DIR)/1_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_chains.tcl \
-  flow/vt_share.tcl flow/report.tcl
+$(PNR_DIR)/2_place.odb: $(PNR_DIR)/1_floorplan.odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl \
+  flow/scan_chains.tcl flow/vt_share.tcl flow/report.tcl
 	$(PNR_ENV) $(PNR) flow/place.tcl > $(PNR_DIR)/2_place.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/2_place.log; exit 1; }
 
@@ -51,7 +51,8 @@ $(PNR_DIR)/3_grt.odb: $(PNR_DIR)/2_place.odb flow/grt.tcl flow/report.tcl
 	$(PNR_ENV) $(PNR) flow/grt.tcl > $(PNR_DIR)/3_grt.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/3_grt.log; exit 1; }
 
-$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/2_place.odb flow/cts.tcl flow/scan_chains.tcl flow/vt_share.tcl flow/report.tcl
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/2_place.odb flow/cts.tcl flow/scan_chains.tcl flow/spares.tcl flow/vt_share.tcl \
+  flow/report.tcl
 	$(PNR_ENV) $(PNR) flow/cts.tcl > $(PNR_DIR)/4_cts.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/4_cts.log; exit 1; }
 
@@ -59,7 +60,7 @@ $(PNR_DIR)/5_route.odb: $(PNR_DIR)/4_cts.odb flow/route.tcl flow/vt_share.tcl fl
 	$(PNR_ENV) $(PNR) flow/route.tcl > $(PNR_DIR)/5_route.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/5_route.log; exit 1; }
 
-# Hold at FF against the reference register that sign-off takes at FF
+# Hold repair on the routed wires, without moving a cell
 $(PNR_DIR)/6_eco.odb: $(PNR_DIR)/5_route.odb flow/hold_eco.tcl
 	$(PNR_ENV) $(PNR) flow/hold_eco.tcl > $(PNR_DIR)/6_eco.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/6_eco.log; exit 1; }
@@ -188,3 +189,51 @@ drop_estimate: $(PNR_DIR)/$(ESTIMATE_STAGE).odb
 	    > $(PNR_DIR)/drop_estimate.$$net.log 2>&1 || exit 1; \
 	  grep 'Percentage drop' $(PNR_DIR)/drop_estimate.$$net.log | sed "s/^/$$net /"; \
 	done
+
+# Spare cells of the final layout: reach, mix, ties and Vt, and the check
+# itself on a copy with one group taken out
+# $(call spare_check,DEF)
+spare_check = $(PYTHON) scripts/check_spares.py $(1) --lef $(KIT_LEFS)
+
+check_spares: $(PNR_DIR)/final.odb
+	$(call spare_check,$(PNR_DIR)/final.def)
+
+test_check_spares: $(PNR_DIR)/final.odb
+	@mkdir -p $(PNR_DIR)/spares_bad
+	$(PYTHON) tests/cases/spares/drop_group.py $(PNR_DIR)/final.def $(PNR_DIR)/spares_bad/final.def
+	@if $(call spare_check,$(PNR_DIR)/spares_bad/final.def) > $(PNR_DIR)/spares_bad/check.log 2>&1 \
+	    || ! grep -q "^FAIL reach" $(PNR_DIR)/spares_bad/check.log; then \
+	  echo "test_check_spares: the layout without a spare group was not refused"; exit 1; \
+	fi
+	@grep "^FAIL" $(PNR_DIR)/spares_bad/check.log
+	@echo "test_check_spares: the layout without a spare group was refused"
+
+# Metal-only change on the final layout
+# A patch (eco/NAME.tcl) goes onto the base's routed database in a folder
+# of its own, build/eco/NAME; the base's folder is only read. Sign-off of
+# the change: signoff run signoff/mersey_bvg_eco.toml -D layout=build/eco/NAME
+PATCH ?= eco/trial_hold.tcl
+ECO_NAME = $(basename $(notdir $(PATCH)))
+ECO_DIR = $(BUILD)/eco/$(ECO_NAME)
+
+.PHONY: eco
+eco: $(ECO_DIR)/final.gds
+
+$(ECO_DIR)/final.odb: $(PNR_DIR)/final.odb flow/eco.tcl $(PATCH)
+	mkdir -p $(ECO_DIR)
+	$(PNR_ENV) ECO_DIR=$(ECO_DIR) PATCH=$(PATCH) $(PNR) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
+	cp $(PNR_DIR)/power_sources.toml $(ECO_DIR)/power_sources.toml
+	grep -v '^\[' $(ECO_DIR)/eco.rpt
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/gds_merge.py
+	KIT=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(ECO_DIR) $(GDS_MERGE) -r flow/gds_merge.py \
+	  > $(ECO_DIR)/gds_merge.log 2>&1 || { tail -20 $(ECO_DIR)/gds_merge.log; exit 1; }
+
+# Hold buffers of the final layout by the stage that added them and by
+# where they sit (ports, scan hops, macro inputs, other)
+.PHONY: hold_buffer_report
+hold_buffer_report: $(PNR_DIR)/final.odb
+	$(PYTHON) scripts/hold_buffers.py --netlist $(PNR_DIR)/final.v --stage cts=$(PNR_DIR)/4_cts.def \
+	  --stage route=$(PNR_DIR)/5_route.def --stage eco=$(PNR_DIR)/final.def > $(PNR_DIR)/hold_buffers.txt
+	head -n 12 $(PNR_DIR)/hold_buffers.txt

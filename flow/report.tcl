@@ -13,6 +13,8 @@ proc report_stage {stage} {
   set cell_area 0.0
   set macro_area 0.0
   set cells 0
+  set spares 0
+  set spare_area 0.0
   set flops 0
   set slvt 0
   foreach inst [$block getInsts] {
@@ -25,6 +27,13 @@ proc report_stage {stage} {
     }
     set cell_area [expr {$cell_area + $area}]
     if {[$master getType] in {CORE_WELLTAP ENDCAP_PRE ENDCAP}} continue
+    # Spare cells count in the area, as sign-off counts them, and apart
+    # from the design's cells in every other figure
+    if {[string match spare_g* [$inst getName]]} {
+      incr spares
+      set spare_area [expr {$spare_area + $area}]
+      continue
+    }
     incr cells
     set name [$master getName]
     if {[string match *_SL $name]} { incr slvt }
@@ -36,7 +45,8 @@ proc report_stage {stage} {
   puts $out [format "worst setup slack  %8.1f ps" $wns]
   puts $out [format "total negative     %8.1f ps" $tns]
   puts $out [format "cells              %8d (%d flops and gates, %.1f%% SLVT)" $cells $flops [expr {100.0 * $slvt / $cells}]]
-  puts $out [format "cell area          %8.0f um2 with taps" $cell_area]
+  puts $out [format "spare cells        %8d (%.0f um2)" $spares $spare_area]
+  puts $out [format "cell area          %8.0f um2 with taps and spares" $cell_area]
   puts $out [format "macro area         %8.0f um2" $macro_area]
   puts $out [format "core area          %8.0f um2" $core_area]
   puts $out [format "utilization        %8.1f %%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]

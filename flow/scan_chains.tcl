@@ -6,6 +6,9 @@
 # SI and QN to scan_out[i]. SDFH has only QN, so every stage inverts and
 # shift patterns must allow for it.
 
+# Spare flops are no part of any chain; is_spare tells them by name.
+source [file dirname [info script]]/spares.tcl
+
 set core_chains 16
 set apb_chain 16
 
@@ -180,7 +183,7 @@ proc leaf_order {flops} {
 proc unstitch_chains {} {
   global block
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst]} {
       [$inst findITerm SI] disconnect
     }
   }
@@ -201,7 +204,7 @@ proc unstitch_chains {} {
   while {$dropped} {
     set dropped 0
     foreach inst [$block getInsts] {
-      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || $inst in $kept} continue
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || $inst in $kept || [is_spare $inst]} continue
       set net [[$inst findITerm Y] getNet]
       if {$net ne "NULL" && ([llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1)} continue
       odb::dbInst_destroy $inst

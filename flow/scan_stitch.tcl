@@ -13,7 +13,7 @@ stitch_chain $apb_chain [snake_order [scan_flops pclk]]
 # Scan enable
 set scan_enable [[$block findBTerm scan_en] getNet]
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst]} {
     [$inst findITerm SE] connect $scan_enable
   }
 }

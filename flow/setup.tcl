@@ -54,6 +54,11 @@ if {[info exists stage_input]} {
   link_design mersey_bvg
 }
 
+# With both corners loaded, port budgets count from the register that
+# sign-off takes at each corner (flow/port_budgets.tcl).
+if {[info exists fast_corner]} {
+  source [file dirname [info script]]/port_budgets.tcl
+}
 read_sdc $::env(FUNC_SDC)
 
 # Wire values

@@ -10,9 +10,11 @@ parser.add_argument("netlist")
 parser.add_argument("--limit-pct", type=float, required=True)
 arguments = parser.parse_args()
 
-# Cells without logic are left out of the count, as the flow counts them
+# Cells without logic are left out of the count, as the flow counts them,
+# and so are the spare cells (instances spare_g*), which are counted apart
+# and are all LVT by the plan.
 physical = re.compile(r"^(FILLER|DECAP|TAPCELL)")
-instance = re.compile(r"^\s*(\w+_ASAP7_75t_(L|R|SL))\s+\S+\s*\(", re.M)
+instance = re.compile(r"^\s*(\w+_ASAP7_75t_(L|R|SL))\s+(\S+)\s*\(", re.M)
 
 try:
     text = open(arguments.netlist).read()
@@ -20,8 +22,13 @@ except OSError as error:
     sys.exit(f"FAIL vt: {error}")
 
 counts = {"L": 0, "R": 0, "SL": 0}
+spares = {"L": 0, "R": 0, "SL": 0}
 for match in instance.finditer(text):
-    if not physical.match(match.group(1)):
+    if physical.match(match.group(1)):
+        continue
+    if match.group(3).startswith("spare_g"):
+        spares[match.group(2)] += 1
+    else:
         counts[match.group(2)] += 1
 
 cells = sum(counts.values())
@@ -31,5 +38,5 @@ if cells == 0:
 share = 100.0 * counts["SL"] / cells
 verdict = "PASS" if share <= arguments.limit_pct else "FAIL"
 print(f"{verdict} vt: {counts['SL']} SLVT of {cells} cells ({share:.1f}%), limit {arguments.limit_pct:.0f}%;"
-      f" LVT {counts['L']}, RVT {counts['R']}")
+      f" LVT {counts['L']}, RVT {counts['R']}; spare cells apart: {sum(spares.values())}, {spares['SL']} of them SLVT")
 sys.exit(verdict != "PASS")

@@ -12,6 +12,7 @@ arguments = parser.parse_args()
 # Groups by instance name, first match wins
 groups = [
     ("SRAM macros", r".*\.u_macro$"),
+    ("spare cells", r"spare_g"),
     ("repair buffers", r"rebuffer\d+$"),
     ("hold buffers", r"hold\d+$"),
     ("scan-enable tree", r"scan_en_tree_"),

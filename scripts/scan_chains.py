@@ -149,7 +149,10 @@ for index in range(CORE_CHAINS + 1):
         problems.append(f"chain {index}: flops on {', '.join(sorted(clocks))}, all must be on {wanted}")
     chains.append((index, flops, extra_inversions))
 
-missing = sorted(scan_flops - set(on_chain))
+# Spare flops (instances spare_g*) stand outside the chains until a
+# metal-only change takes one in; they are counted apart.
+spare_flops = {name for name in scan_flops if name.lstrip("\\").startswith("spare_g")}
+missing = sorted(scan_flops - spare_flops - set(on_chain))
 if missing:
     problems.append(f"{len(missing)} scan flops on no chain, first {missing[0]}")
 
@@ -189,4 +192,5 @@ for problem in problems:
     print(f"scan_chains: FAIL {problem}")
 if problems:
     sys.exit(1)
-print(f"scan_chains: {len(on_chain)} of {len(scan_flops)} scan flops on {len(chains)} chains")
+print(f"scan_chains: {len(on_chain)} of {len(scan_flops - spare_flops)} scan flops on {len(chains)} chains; "
+      f"{len(spare_flops - set(on_chain))} spare flops on none")
