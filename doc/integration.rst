@@ -432,6 +432,48 @@ and the hold padding. What changes for the chip:
 - Power at TT on the workload run: 140.2 mW, 35.99 mW of it standard cells
   (1.1: 140.4 and 36.16 mW); the make-up is in *Power*.
 
+Spare cells and metal-only changes
+==================================
+
+Release 1.2 holds no spare cell: any change to it needs every layer again.
+From release 1.3 on (in preparation; not yet a hand-off), the layout holds
+groups of spare cells and a scripted stage for metal-only changes, as the
+specification describes (*Mersey-BVG specification*, section *Spare cells
+and metal-only changes*):
+
+- 47 groups of 19 cells each, 893 cells in all, every one LVT: per group two
+  ``SDFHx1`` scan flops, two ``NAND2x1`` and two ``NOR2x1``, one each of
+  ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``AO22x1`` (the
+  multiplexer, with a spare inverter on the select), ``XOR2x1`` and
+  ``XNOR2x1``, two ``INVx2``, two ``BUFx4f``, and the group's ``TIELOx1``
+  and ``TIEHIx1``. They take 0.78% of the design's cells and 0.71% of its
+  cell area, and every standard-cell row site lies within 30 um of one
+  (farthest 23.3 um), as ``make check_spares`` measures on the candidate
+  layout of the run record *Release 1.3 trials*.
+- Inputs are tied, outputs are open, and the spare flops are on no clock and
+  on no scan chain. Cells are named ``spare_gNN_KIND_i``; the tie nets
+  ``spare_gNN_tie0`` and ``spare_gNN_tie1``.
+
+A metal-only change of the block is a patch of connections, written by
+hand against the released layout (``eco/NAME.tcl``; ``eco/trial_hold.tcl``
+is the worked example). ``make eco PATCH=eco/NAME.tcl`` applies it to the
+released routed database in ``build/eco/NAME``, stops if any cell was added,
+removed, resized or moved, routes the changed nets on M2 to M7, and writes
+the DEF, netlist and GDS; it leaves the released build untouched. The change
+is signed off whole with its own configuration::
+
+    signoff run signoff/mersey_bvg_eco.toml -D layout=build/eco/NAME
+
+which has the block's limits and settings and whose ``frozen`` check
+compares the change with the released layout: the same cells in the same
+places, fill included; the same ports, pin shapes, pin order and outline;
+the M8 and M9 supplies and their vias unchanged; the same function (only
+buffers, inverter pairs and the like may differ) and the same clock tree. A
+change of function takes ``logic`` off that list and names its resynthesized
+netlist. Only signal metal M1 to M7 and its vias change, so the chip takes
+new masks for those layers only. The views of *Views and how to build them*
+are then rebuilt from the change's folder.
+
 What is not signed off
 ======================
 
