@@ -358,10 +358,18 @@ for {set index 0} {$index < $chain_count} {incr index} {
 }
 result "chain count" [expr {$chains == $chain_count}] "$chains good chains of $chain_count"
 
+# Spare flops (instances spare_g*) stand outside the chains with SE tied
+# low until a metal-only change takes one in; they are counted apart. One
+# that is on a chain is held to the same rules as the design's flops.
 set off_chain 0
 set no_enable 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match spare_g* [$inst getName]] && ![dict exists $on_chain $inst]} {
+    incr spare_flops
+    continue
+  }
   if {![dict exists $on_chain $inst]} {
     incr off_chain
   }
@@ -369,7 +377,7 @@ foreach inst [$block getInsts] {
     incr no_enable
   }
 }
-result "full scan" [expr {$off_chain == 0}] "$off_chain scan flops on no chain"
+result "full scan" [expr {$off_chain == 0}] "$off_chain scan flops on no chain, $spare_flops spare flops apart"
 result "scan enable" [expr {$no_enable == 0}] "$no_enable scan flops whose SE is not driven from scan_en"
 
 puts [expr {$failures ? "check_floorplan: $failures checks FAILED" : "check_floorplan: all checks passed"}]
