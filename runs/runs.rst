@@ -293,3 +293,12 @@ from their own release runs.
      - 160 over the reserve
      - 0
      - 16,422
+   * - 18_release_1_3_trials, trial F (candidate)
+     - bedcf60
+     - layout of e596366's inputs through GDS; flow figures, no sign-off
+     - +1.9 (flow)
+     - 0
+     - +10.0 (flow)
+     - 191 over the reserve
+     - 0
+     - 16,911 with taps and spares, flow's figure

@@ -35,6 +35,15 @@ built and checked (run record *Release 1.2*, 2 hours 50 minutes). Release
 1.1*), and release 1.0 from commit `36977fd` (run record *Release 1.0*,
 recorded by commit `923f3f1`).
 
+Release 1.3 is in preparation and not released: a base for metal-only
+changes, with the same RTL and function. Its candidate layout (commit
+`e596366` and later for the layout inputs) carries 47 groups of spare cells
+within 30 um of every row site, a scripted metal-only change stage with a
+sign-off configuration of its own, and a flow whose repairs count the port
+budgets from the registers that sign-off takes at SS and FF, so that no hold
+ECO after routing is needed. See *Release 1.3 in preparation* below; the
+release run itself is still to come.
+
 A first release run of 1.2, of commit `8752f76`, failed hold at FF by 3.2
 ps at 30 book and credit inputs (run record *Release 1.2, first run*): the
 flow counted the port budgets from a register near the mean arrival at SS
@@ -134,6 +143,29 @@ but crowded the routing (751 tracks over the reserve) and lost setup
 105,000 target of 1.1 stays open for the reason given there: the
 eligibility and matrix fan-out buffers, which the RTL freeze keeps.
 
+### Release 1.3 in preparation
+
+The candidate is trial F of run record *Release 1.3 trials*, built by
+`make final` from the layout inputs of commit `e596366` (figures from that
+build; the sign-off figures of the release are still to come). The trial
+metal-only change is run record *Trial metal-only change*. These are the
+project's own targets; none is a sign-off limit.
+
+| Target | 1.2 | 1.3 candidate | Run | State |
+|---|---|---|---|---|
+| Spare groups reach every row site within 30 um, with the specification's mix | no spares | 47 groups of 19 cells (893), farthest site 23.3 um | `make check_spares` (in CI, refusal test too) | met |
+| Post-route hold ECO at most 50 buffers, or gone | 759 | 0 (the stage repairs hold only under +8 ps) | `make hold_buffer_report` | met |
+| Hold buffers fewer than 1.2's | 4,253 | 4,223 | `make hold_buffer_report` | met |
+| Cells after routing, spares aside, not above 1.2's 114,250 | 114,250 | 114,768 | stage report `final.rpt` | open after trials C, E and F (best F; trial A's 114,120 came with 66 spare groups and the old hold ECO) |
+| Setup at SS at least +10 ps, hold at FF at least +5 ps, both modes | +21.6 / +9.4 ps | flow +1.9 / +10.0 ps; sign-off: see the trial change | sign-off slack | to be read at the release |
+| Clock insertion at most 361 ps | 318.9 ps | 330.0 ps | `make check_clock` | met |
+| Global-route overflow not above 1.2's 160 tracks | 160 | 191 | `5_grt.rpt` | open after trials C, D and F (best F) |
+| SLVT at most 32% | 25.6% | 25.5%, no spare SLVT | `make check_vt` | met |
+| Static drop at most 2.7% per rail, standard-cell power at most 38.9 mW | 2.42% / 2.62%, 35.99 mW | see the trial change | sign-off ir and power | to be read at the release |
+| Trial metal-only change signed off whole, `frozen` passing | none | see run record *Trial metal-only change* | `signoff run signoff/mersey_bvg_eco.toml` | see the record |
+| DRC draws of seeds 1 to 4 on the candidate | none | not run yet | `signoff run --only drc --seed N` | open |
+| SIGNOFF PASS under the release bars | yes | not run yet | `make release` | open |
+
 Known weaknesses: two mutants of the lanes' clock enable survive in sign-off,
 because they only clock idle lanes and change nothing at the ports, which is
 all that the sign-off bench may look at. `make check_lane_clock` checks that
@@ -175,7 +207,7 @@ which holds every tool command and option.
 | `make kit` | the run-time kit, without the withdrawn 256x64 shape |
 | `make synth` | synthesis into `build/synth/mersey_bvg.v` |
 | `make sim` | every bench run on RTL, in the four-state and two-state simulators |
-| `make final` | floorplan, power grid, scan, placement, clock tree, routing, hold ECO at FF, fill and GDS |
+| `make final` | floorplan, power grid, scan, spare cells, placement, clock tree, routing, repair after routing where setup or hold fall under a floor, fill and GDS |
 | `make checks` | scan shift, four-state and equivalence checks of the final netlist |
 | `make signoff` | the whole sign-off with `--record` and the own checks, from the committed files |
 | `make release` | the whole sign-off under the release bars, then the hand-off views and their checks |
@@ -186,16 +218,19 @@ which holds every tool command and option.
 | `make check_lane_clock` | the lanes' clock enable against the specification's rule in every bench run |
 | `make clock_tree_report` | the clock tree stage by stage for the latest sinks, and its gates and buffers (`CORNER=TT` or `FF` for another corner) |
 | `make pictures` | pictures of the placement, its congestion and the routed die |
+| `make check_spares` | the spare cells' reach, mix, ties and Vt on the final layout (`make test_check_spares` shows it refusing a layout without one group) |
+| `make eco PATCH=eco/NAME.tcl` | a metal-only change on the final layout, in `build/eco/NAME`; signed off by `signoff run signoff/mersey_bvg_eco.toml -D layout=build/eco/NAME` |
+| `make hold_buffer_report` | hold buffers of the final layout by stage and by where they sit |
 
 `make ci` runs `signoff run signoff/mersey_bvg.toml --only
 lock,design,bench,coverage,mutants`, the withdrawn-shape test, the lane clock
 check, synthesis, the layout at full size through detailed routing, fill and
-GDS, the floorplan, bump feed point, clock, SLVT-share and routed-layout checks, the scan
+GDS, the floorplan, bump feed point, clock, SLVT-share, spare-cell and routed-layout checks, the metal-only change stage on its trial patch, the scan
 shift, four-state and equivalence checks of the final netlist, the hand-off
 views and their checks, each own check with its test on a broken input, and
 `signoff run --early` on the placed design. The function checks run beside
 the kit, simulation and layout steps, and after the layout the early
-sign-off and five lanes of own checks run side by side. A trial on a clean
+sign-off and six lanes of own checks (five up to release 1.2) run side by side. A trial on a clean
 clone of commit `60021da` passed all 21 steps in 25 minutes on 15 cores,
 beside a whole sign-off run (layout done at 13 minutes, the last lane at 25),
 one of commit `923f3f1` passed all 21 in 24 minutes with the machine to
@@ -209,6 +244,12 @@ partial sign-off run. With the release 1.2 layout, a trial of commit
 run (its layout equal to that run's), one of commit `c64e8bb` (the hold
 ECO stage added) passed all 23 in 25 minutes beside a sign-off slack run,
 and CI passed on commit `6f80289`, release 1.2's, in 27 minutes.
+With the spare check, its refusal test and the metal-only change stage
+added (26 steps), a trial of commit `f6a3d0e` passed 25 steps in 36
+minutes beside a sign-off run: the floorplan check counted the 94 spare
+flops as scan flops off their chains, which commit `8d0cf87` mends (the
+check then passed on the same layout); the trial change stage passed on
+the clean build, so its patch fits the layout that CI builds.
 `make signoff` and `make release` rebuild the layout and run the whole
 sign-off; they run outside CI. The release 1.0 run took 3 hours 2 minutes
 with four jobs (`make release SIGNOFF_JOBS=4`), 2 hours 39 of them in
@@ -224,7 +265,8 @@ sign-off; the release 1.1 run took 2 hours 59 minutes (about 2 hours 35 of them 
 | `constraints/` | SDC by mode (functional, scan shift) |
 | `flow/` | floorplan, power grid, scan, placement and routing scripts |
 | `scripts/` | kit set-up, own checks, CI steps |
-| `signoff/` | sign-off limits and configuration |
+| `signoff/` | sign-off limits and configurations (base layout, metal-only change, shared settings) |
+| `eco/` | patches of metal-only changes (the trial patch) |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and records |
 | `tools/` | tool commands, synthesis script, tool versions |
@@ -249,11 +291,13 @@ release 1.2 run:
   the 16,126 repair buffers drove the eligibility bits (64 loads each)
   and the matrix bits (eight lanes across the die), and a cut needs a
   change of the lanes' stage A fan-out, which the RTL freeze keeps out.
-- The flow's own hold repair before routing still counts the port budgets
-  from a register near the mean at SS and FF together; only the ECO stage
-  counts them as sign-off does at FF. Repairing against sign-off's
-  reference from the start could save part of the ECO's buffers; it has
-  not been tried.
+- Release 1.3 (in preparation): the `--record` run of the candidate, the
+  release run and the DRC draws of seeds 1 to 4 are still to run; a first
+  draw was stopped when the machine ran out of memory with a sign-off, a
+  CI trial and the draw side by side. The candidate's cells (114,768) and
+  global-route overflow (191) are over 1.2's; the trials behind them are
+  in run record *Release 1.3 trials*, and the overflow and hold padding
+  move with every change to the tree or the repairs there.
 - Two clock-enable mutants survive in sign-off (the design review, item
   B12); `make check_lane_clock` covers the rule that they break.
 - Timing and power through the SRAMs rest on their typical-only views and
