@@ -302,3 +302,12 @@ from their own release runs.
      - 191 over the reserve
      - 0
      - 16,911 with taps and spares, flow's figure
+   * - 19_trial_eco
+     - bedcf60
+     - whole sign-off of the trial metal-only change on the candidate, SIGNOFF FAIL (29 passed, frozen passed, slack failed)
+     - -4.4 (sign-off)
+     - -0.0075
+     - +10.1 (sign-off)
+     - 191 over the reserve (no new global route)
+     - 0
+     - 16,699

@@ -157,12 +157,12 @@ project's own targets; none is a sign-off limit.
 | Post-route hold ECO at most 50 buffers, or gone | 759 | 0 (the stage repairs hold only under +8 ps) | `make hold_buffer_report` | met |
 | Hold buffers fewer than 1.2's | 4,253 | 4,223 | `make hold_buffer_report` | met |
 | Cells after routing, spares aside, not above 1.2's 114,250 | 114,250 | 114,768 | stage report `final.rpt` | open after trials C, E and F (best F; trial A's 114,120 came with 66 spare groups and the old hold ECO) |
-| Setup at SS at least +10 ps, hold at FF at least +5 ps, both modes | +21.6 / +9.4 ps | flow +1.9 / +10.0 ps; sign-off: see the trial change | sign-off slack | to be read at the release |
+| Setup at SS at least +10 ps, hold at FF at least +5 ps, both modes | +21.6 / +9.4 ps | trial change in sign-off: setup -4.4 ps func (four credit inputs of the base), +42.4 ps shift; hold +10.1 ps in both | sign-off slack | not met: setup fails on the base's credit inputs |
 | Clock insertion at most 361 ps | 318.9 ps | 330.0 ps | `make check_clock` | met |
 | Global-route overflow not above 1.2's 160 tracks | 160 | 191 | `5_grt.rpt` | open after trials C, D and F (best F) |
 | SLVT at most 32% | 25.6% | 25.5%, no spare SLVT | `make check_vt` | met |
-| Static drop at most 2.7% per rail, standard-cell power at most 38.9 mW | 2.42% / 2.62%, 35.99 mW | see the trial change | sign-off ir and power | to be read at the release |
-| Trial metal-only change signed off whole, `frozen` passing | none | see run record *Trial metal-only change* | `signoff run signoff/mersey_bvg_eco.toml` | see the record |
+| Static drop at most 2.7% per rail, standard-cell power at most 38.9 mW | 2.42% / 2.62%, 35.99 mW | trial change in sign-off: worst rail 2.62%, 37.4 mW with spares | sign-off ir and power | met on the trial change; the release reads them again |
+| Trial metal-only change signed off whole, `frozen` passing | none | SIGNOFF FAIL: 29 checks passed, `frozen` among them (0 cells added, moved or resized, 9 nets rerouted); slack failed on the base | `signoff run signoff/mersey_bvg_eco.toml` (run record *Trial metal-only change*) | open: the base must be mended and the change signed off again |
 | DRC draws of seeds 1 to 4 on the candidate | none | not run yet | `signoff run --only drc --seed N` | open |
 | SIGNOFF PASS under the release bars | yes | not run yet | `make release` | open |
 
@@ -291,6 +291,14 @@ release 1.2 run:
   the 16,126 repair buffers drove the eligibility bits (64 loads each)
   and the matrix bits (eight lanes across the die), and a cut needs a
   change of the lanes' stage A fan-out, which the RTL freeze keeps out.
+- Release 1.3 (in preparation): the whole sign-off of the trial
+  metal-only change failed setup at SS by 4.4 ps on four credit inputs of
+  the base (run record *Trial metal-only change*): hold padding from the
+  tree and routing stages sits ahead of their port buffers while hold at
+  FF keeps 45 ps there, and the flow's timer reads those paths about 6 ps
+  better than sign-off now that both count from the same register. The
+  base must keep more margin there before the release; the `frozen` check
+  and every other check passed on the change.
 - Release 1.3 (in preparation): the `--record` run of the candidate, the
   release run and the DRC draws of seeds 1 to 4 are still to run; a first
   draw was stopped when the machine ran out of memory with a sign-off, a
