@@ -187,5 +187,7 @@ Open
   most of the difference between trials, and it follows the tree.
 - Setup in the flow is +1.9 ps on a credit input; sign-off read 1.2's
   credit inputs about 12 ps better than the flow did (+24.8 ps against
-  +12.5 ps), but that flow counted from the mixed register, so the margin
-  at sign-off is to be read from a sign-off run.
+  +12.5 ps), but that flow counted from the mixed register. The whole
+  sign-off of the trial metal-only change on F (run record *Trial
+  metal-only change*) read -4.4 ps there: F misses setup on four credit
+  inputs, and release 1.3 needs a mended base.
