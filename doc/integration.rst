@@ -320,8 +320,9 @@ function   0             as the chip needs  as the chip needs
 
 The reset synchronizers, ``bk_ready``, ``cu_ready``, ``vw_valid``,
 ``apb_ready`` and the crossing synchronizers are on no chain. The SRAMs are
-not tested by scan, and shift destroys their contents, so a core reset must
-follow a test to run the clear.
+not tested by scan. Both ``rst_n`` and ``presetn`` must be asserted after a
+test: the core reset runs the clear, and the APB reset clears CTRL and the APB
+slave, which shift leaves holding pattern data.
 
 Kit set-up and the withdrawn SRAM shape
 =======================================

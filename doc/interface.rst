@@ -269,7 +269,8 @@ Pipeline and latency.
 APB registers
 =============
 
-The APB slave follows APB3 with ``apb_ready`` and ``apb_slverr``. An access
+The APB slave follows APB3 with ``apb_ready`` and ``apb_slverr``. ``pclk`` may
+stop between accesses. An access
 has a setup cycle (``apb_sel`` high, ``apb_enable`` low) and then access
 cycles (``apb_enable`` high) until ``apb_ready`` is high, with address,
 direction and write data held steady. Addresses are byte addresses of 32-bit
@@ -283,8 +284,8 @@ Offset   Name           Access  Domain  Reset         Fields
 0x000    ID             RO      pclk    0x4256_4701   constant
 0x004    CTRL           RW      pclk    0             [0] scan_pause, no new scan is granted, and a
                                                       granted or running scan completes
-0x010    STATUS         RO      core    0             [0] clear_done, [1] scan_active,
-                                                      [2] scan_paused
+0x010    STATUS         RO      core    0, [2] as     [0] clear_done, [1] scan_active,
+                                        CTRL          [2] scan_paused
 0x014    SCAN_COUNT     RO      core    0             scans started, wraps
 0x018    CHANGE_COUNT   RO      core    0             book changes accepted, wraps
 0x01C    CREDIT_COUNT   RO      core    0             credit records accepted, wraps
@@ -315,10 +316,13 @@ read of a core register                                 5            0          
 
 An error response has no other effect. The inputs are registered on ``pclk``
 before use, which costs the one wait state. A core register read adds a
-four-phase handshake. The ``pclk`` side raises a request with the register
-index held steady one edge after it has decoded the access, the core samples
-the register into the holding register and raises an acknowledge, and the
-``pclk`` side takes the data, completes the access and drops the request. It
+four-phase handshake. The ``pclk`` side raises a request, with the register
+index held steady, at the second ``pclk`` edge after the one that samples the
+access's setup cycle. The holding register takes the register as it stands
+after the second ``clk`` edge after the request rises (a synchronizer that
+resolves late may add one ``clk`` edge), and the core raises an acknowledge.
+The ``pclk`` side then takes the data, completes the access and drops the
+request. It
 waits for the acknowledge to fall before its next request. The request and
 the acknowledge each cross through a two-flop synchronizer. The acknowledge
 returns within about three ``clk`` cycles of the request, well inside a
@@ -354,7 +358,8 @@ section Resets and the clear, and a record offered at the first edge at which
 a ready output is high transfers normally.
 
 APB accesses to ID and CTRL go on as usual, and CTRL keeps its value. The
-``pclk`` side sees the core's reset through a synchronizer. A core register
+``pclk`` side synchronizes the core's synchronized reset, which stays low
+until the second ``clk`` edge at which ``rst_n`` is high. A core register
 access while it sees the reset gets an error response, and so does an access
 already waiting for the handshake when the core enters reset (see Responses).
 A reset pulse too short for the ``pclk`` side to see leaves such an access to
@@ -368,7 +373,8 @@ APB reset alone
 ---------------
 
 When ``presetn`` falls, ``apb_ready`` falls at once and the block drops the
-access in progress. CTRL returns to 0, which lets scans start again. The core
+access in progress. CTRL returns to 0 at the first ``pclk`` edge after ``presetn`` falls, which
+lets scans start again. The core
 keeps running, and its ports, stores and counters are untouched. The APB
 reset ends at the second ``pclk`` edge at which ``presetn`` is high, and an
 access whose setup cycle is sampled at the next edge or later completes

@@ -203,7 +203,7 @@ Scheduler
 The pending bits are indexed {pair, side}, and a pair's hold bit covers both
 sides. An index is eligible when it is pending and not held. The scheduler
 picks the first eligible index after the last one granted, in the order pair x
-2 + side. It grants at edge e when no grant is registered, the clear has
+2 + side. After a reset the last grant counts as index 0. It grants at edge e when no grant is registered, the clear has
 finished, the synchronized ``scan_pause`` is low, some index is eligible, and
 either no scan is issuing steps or the step issued at e is 255. The grant
 register takes {pair, side} and the pending bit clears at e, unless a
