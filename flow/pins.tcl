@@ -94,9 +94,18 @@ constrain_pins {vw_*} right [stretch_near right $middle_y]
 set middle_x [expr {$die_width / 2}]
 constrain_pins {apb_* pclk presetn scan_*} bottom [stretch_near bottom $middle_x]
 
-# Clock at the middle of the north edge, reset beside it
+# Clock at the middle of the north edge, and the reset 2.0 um west of the
+# clock as placed, both on M5 (specification, section Pins). place_pin puts
+# each on the M5 track nearest the point, and place_pins leaves them there.
+set rst_offset 2.0
 place_pin -pin_name clk -layer M5 -location [list $middle_x $die_height] -force_to_die_boundary
-lassign [stretch_near top $middle_x] begin end
-constrain_pins {rst_n} top [list [expr {max($begin, $middle_x - 10.0)}] [expr {min($end, $middle_x + 10.0)}]]
+set clk_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set clk_x [expr {([$clk_box xMin] + [$clk_box xMax]) / 2.0 / $dbu}]
+place_pin -pin_name rst_n -layer M5 -location [list [expr {$clk_x - $rst_offset}] $die_height] \
+  -force_to_die_boundary
+set rst_box [[lindex [[$block findBTerm rst_n] getBPins] 0] getBBox]
+puts [format "pins: clk at x = %.3f um, rst_n at x = %.3f um, %.3f um west of it" $clk_x \
+  [expr {([$rst_box xMin] + [$rst_box xMax]) / 2.0 / $dbu}] \
+  [expr {$clk_x - ([$rst_box xMin] + [$rst_box xMax]) / 2.0 / $dbu}]]
 
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}

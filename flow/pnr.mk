@@ -104,15 +104,16 @@ $(PNR_DIR)/3_grt.congestion.png: $(PNR_DIR)/3_grt.png
 
 pictures: $(PNR_DIR)/2_place.png $(PNR_DIR)/3_grt.congestion.png $(PNR_DIR)/final.png
 
-# Floorplan check of the placed design, and of the check itself on two
-# broken copies: one macro moved out of the core, one pin on a wrong edge
+# Floorplan check of the placed design, and of the check itself on three
+# broken copies: one macro moved out of the core, rst_n one track from clk,
+# one pin on a wrong edge
 check_floorplan: $(PNR_DIR)/2_place.odb
 	$(CHECK_ENV) DEF=$(PNR_DIR)/2_place.def $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
 
 test_check_floorplan: $(PNR_DIR)/2_place.odb
 	$(CHECK_ENV) DEF=$(PNR_DIR)/2_place.def OUT=$(PNR_DIR)/check_bad \
 	  $(OPENROAD) -no_splash -exit tests/cases/floorplan_check/break_layout.tcl
-	@for case in "macro_out:FAIL macro " "pin_edge:FAIL pin sides"; do \
+	@for case in "macro_out:FAIL macro " "rst_place:FAIL pin place rst_n" "pin_edge:FAIL pin sides"; do \
 	  bad=$${case%%:*}; expected=$${case#*:}; \
 	  $(CHECK_ENV) DEF=$(PNR_DIR)/check_bad/$$bad.def \
 	    $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(PNR_DIR)/check_bad/$$bad.log 2>&1; \
@@ -121,7 +122,7 @@ test_check_floorplan: $(PNR_DIR)/2_place.odb
 	  fi; \
 	  grep "^FAIL" $(PNR_DIR)/check_bad/$$bad.log; \
 	done
-	@echo "test_check_floorplan: both broken layouts refused"
+	@echo "test_check_floorplan: all three broken layouts refused"
 
 # Bump feed points: the committed copy that sign-off reads against the
 # floorplan's file, and the check itself on a copy with one point moved

@@ -42,7 +42,11 @@ set aspect_target 1.25
 set halo 2.0
 set pin_channel 6.0
 set row_min 14.0
-set clock_window 10.0
+# clk at the middle of the north edge and rst_n 2.0 um west of it, both on
+# M5 and each within one M5 track of its place (specification, section
+# Pins)
+set pin_layer M5
+set rst_offset 2.0
 set chain_count 17
 set apb_chain 16
 regexp {top_layer\s*=\s*"(M\d)"} [exec cat $limits] -> signal_top
@@ -174,7 +178,7 @@ foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
   lassign [pin_edge $bterm] edge x y
   switch -glob $name {
-    clk     { set ok [expr {$edge eq "top" && abs($x - $die_width / 2) <= $clock_window}] }
+    clk     -
     rst_n   { set ok [expr {$edge eq "top"}] }
     bk_*    -
     cu_*    { set ok [expr {$edge eq "left" && $y >= $store_top}] }
@@ -191,6 +195,41 @@ foreach bterm [$block getBTerms] {
 }
 result "pin sides" [expr {[llength $misplaced] == 0}] \
   "[llength $misplaced] pins off their edge[expr {[llength $misplaced] ? ", such as [lindex $misplaced 0]" : ""}]"
+
+# Pins with one place: the place, its tolerance of one track of their
+# layer, and the layer
+set track [um [[$tech findLayer $pin_layer] getPitch]]
+proc pin_place {name} {
+  global block
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    return {}
+  }
+  lassign [pin_edge $bterm] edge x y
+  set layers {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend layers [[$box getTechLayer] getName]
+    }
+  }
+  return [list $x [lsort -unique $layers]]
+}
+set clk_place [pin_place clk]
+set rst_place [pin_place rst_n]
+if {$clk_place eq {} || $rst_place eq {}} {
+  result "pin places" 0 "clk or rst_n not found in the layout"
+} else {
+  lassign $clk_place clk_x clk_layers
+  lassign $rst_place rst_x rst_layers
+  set clk_target [expr {$die_width / 2}]
+  set rst_target [expr {$clk_x - $rst_offset}]
+  result "pin place clk" [expr {abs($clk_x - $clk_target) <= $track + 1e-6 && $clk_layers eq $pin_layer}] \
+    [format "at x = %.3f um on %s, the middle of the north edge is %.3f um (tolerance %.3f um, %s)" \
+      $clk_x [join $clk_layers ,] $clk_target $track $pin_layer]
+  result "pin place rst_n" [expr {abs($rst_x - $rst_target) <= $track + 1e-6 && $rst_layers eq $pin_layer}] \
+    [format "at x = %.3f um on %s, %.3f um west of clk, which asks for %.3f um (tolerance %.3f um, %s)" \
+      $rst_x [join $rst_layers ,] [expr {$clk_x - $rst_x}] $rst_target $track $pin_layer]
+}
 
 # Routing layers of the flow and the layout
 set settings {}
