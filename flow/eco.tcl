@@ -20,8 +20,6 @@ set fast_corner 1
 source [file dirname [info script]]/setup.tcl
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
 set eco_dir $::env(ECO_DIR)
 file mkdir $eco_dir
 set report [open $eco_dir/eco.rpt w]
@@ -119,7 +117,12 @@ proc eco_slacks {tag pins} {
   }
 }
 
+# The constraints on the built tree are read once the wires are extracted,
+# so that the port budgets count from the registers nearest the mean on
+# them (flow/port_budgets.tcl).
 extract_for_timing
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
 say [format "base: setup %.1f ps, hold %.1f ps (both corners loaded)" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # The patch sets eco_reason and eco_ends (the pins whose slack it is

@@ -14,9 +14,12 @@ set fast_corner 1
 source [file dirname [info script]]/setup.tcl
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
+# The constraints on the built tree are read once the wires are extracted,
+# so that the port budgets count from the registers nearest the mean on
+# them (flow/port_budgets.tcl).
+extract_for_timing
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
-extract_for_timing
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts [format "hold_eco: before the repair, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]

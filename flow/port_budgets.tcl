@@ -16,7 +16,13 @@
 # nearest the mean at FF, as its hold check at FF does. A call with neither
 # -min nor -max becomes one of each. The registers are found once a
 # session, at the first such call, from the built tree; before the tree
-# the SDC names no reference pin and nothing changes.
+# the SDC names no reference pin and nothing changes. Each stage therefore
+# reads the SDC with the tree built only once the wires that it times are
+# in place (estimated, global routes or extracted), so that the registers
+# are those nearest the mean on those wires.
+#
+# Macro clock pins are no sinks of the tree for sign-off, which leaves them
+# out of the mean and never takes one as the reference; nor does this.
 #
 # Hold at SS and setup at FF are then counted from the other corner's
 # register; sign-off checks them too, and both had tens of picoseconds to
@@ -40,7 +46,16 @@ proc ::port_budgets::reference {clock corner} {
   if {![dict exists $latencies $corner]} {
     error "port_budgets: no register latencies of $clock at $corner"
   }
-  set pins [dict get $latencies $corner]
+  set pins {}
+  set block [ord::get_db_block]
+  dict for {pin latency} [dict get $latencies $corner] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} continue
+    dict set pins $pin $latency
+  }
+  if {![dict size $pins]} {
+    error "port_budgets: no register of $clock at $corner outside the macros"
+  }
   set mean [::clock_arrival::mean $pins]
   set ranked [lmap {pin latency} $pins {
     list [expr {abs($latency - $mean)}] [get_full_name $pin] $pin

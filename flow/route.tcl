@@ -5,8 +5,6 @@ set fast_corner 1
 source [file dirname [info script]]/setup.tcl
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
 source [file dirname [info script]]/vt_share.tcl
 source [file dirname [info script]]/report.tcl
 
@@ -20,6 +18,12 @@ set reserve 0.25
 global_route -allow_congestion -critical_nets_percentage 0 \
   -congestion_report_file $pnr_dir/5_grt.congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# Constraints on the built tree, read once the global routes are timed, so
+# that the port budgets count from the registers nearest the mean on these
+# wires (flow/port_budgets.tcl)
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
 
 # Repair on routed wires
 # Only the nets that the repairs change are routed again, so the other
