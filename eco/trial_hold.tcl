@@ -10,7 +10,10 @@
 # functional mode scan_en holds every flop on its D input.
 #
 # Written by hand from the base's reports; the pins, nets and spares named
-# here are those of the base layout of release 1.3.
+# here are those of the layout built from commit 95363c4, and the patch
+# runs on that layout only (make eco PATCH=eco/trial_hold.tcl at that
+# commit). Later layouts have other net names; neither the build nor CI
+# runs it.
 
 set eco_reason "metal-only hold fix on the base's two worst hold ends at FF (scan hops), with spare buffers"
 set eco_ends [list \

@@ -210,12 +210,19 @@ test_check_spares: $(PNR_DIR)/final.odb
 	@echo "test_check_spares: the layout without a spare group was refused"
 
 # Metal-only change on the final layout
-# A patch (eco/NAME.tcl) goes onto the base's routed database in a folder
-# of its own, build/eco/NAME; the base's folder is only read. Sign-off of
-# the change: signoff run signoff/mersey_bvg_eco.toml -D layout=build/eco/NAME
-PATCH ?= eco/trial_hold.tcl
+# A patch (make eco PATCH=eco/NAME.tcl) goes onto the base's routed
+# database in a folder of its own, build/eco/NAME; the base's folder is
+# only read. A patch names the nets and spares of the layout that it was
+# written for. Sign-off of the change:
+# signoff run signoff/mersey_bvg_eco.toml -D layout=build/eco/NAME
 ECO_NAME = $(basename $(notdir $(PATCH)))
 ECO_DIR = $(BUILD)/eco/$(ECO_NAME)
+
+ifneq ($(filter eco,$(MAKECMDGOALS)),)
+ifeq ($(PATCH),)
+$(error make eco needs the patch: make eco PATCH=eco/NAME.tcl)
+endif
+endif
 
 .PHONY: eco
 eco: $(ECO_DIR)/final.gds

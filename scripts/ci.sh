@@ -5,8 +5,7 @@
 # Steps that share nothing run side by side. The function checks (a
 # sign-off run that builds nothing) start after the kit; the early sign-off
 # starts once the layout has placed the design. After the layout, the own
-# checks and the metal-only change stage run in six lanes, each lane's
-# steps one after the other. Makes
+# checks run in five lanes, each lane's steps one after the other. Makes
 # running side by side only read the layout, and their content stamps use
 # temporary files of their own.
 set -u
@@ -87,10 +86,6 @@ gate_lane() {
     run_step spares_check make check_spares
     run_step spares_check_refuses make test_check_spares
 }
-# The metal-only change stage on the trial patch, in its own folder
-eco_lane() {
-    run_step eco_trial make eco
-}
 netlist_lane() {
     run_step netlist_checks make checks
     run_step netlist_checks_refuse make test_checks
@@ -109,13 +104,13 @@ step lane_clock_check_refuses make test_check_lane_clock
 step synthesis make synth
 step layout make final
 beside early_signoff
-for lane in floorplan_lane clock_lane gate_lane netlist_lane handoff_lane eco_lane; do
+for lane in floorplan_lane clock_lane gate_lane netlist_lane handoff_lane; do
     beside "$lane"
 done
 wait "${pids[@]}"
 
 for name in floorplan_check floorplan_check_refuses bumps_check bumps_check_refuses clock_check clock_check_refuses \
-            layout_gate layout_gate_refuses vt_check vt_check_refuses spares_check spares_check_refuses eco_trial \
+            layout_gate layout_gate_refuses vt_check vt_check_refuses spares_check spares_check_refuses \
             netlist_checks netlist_checks_refuse \
             handoff_views handoff_checks handoff_checks_refuse function early_signoff; do
     record "$name"
@@ -124,4 +119,4 @@ done
 echo
 echo "missed: ${missed[*]:-none}"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 26 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 25 ]
