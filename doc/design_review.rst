@@ -293,9 +293,10 @@ to the documents.
    * - B11
      - The ``rst_n`` pin was given as a 6 um range.
      - low
-     - It is one position, on M5 2.0 um west of ``clk``. The flow still lets
-       the pin placer choose within the range and must place it there.
-     - The layout runs.
+     - It is one position, on M5 2.0 um west of ``clk``. The flow places it
+       there, on the nearest M5 track, from the placed ``clk`` pin.
+     - The floorplan check, which refuses ``rst_n`` or ``clk`` more than one
+       M5 track from its place.
    * - B12
      - The lane pipeline's clock gate was given as enabled by "``~stall`` and
        work in the lane", which did not say at which edges an idle lane's

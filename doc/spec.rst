@@ -847,14 +847,14 @@ are along the die edge, from its south-west corner.
      - north end, above the level store, y = 192.3 to 245.3 um
    * - ``apb_*``, ``pclk``, ``presetn``, ``scan_*``
      - south
-     - middle, between the level-store groups, x = 90.0 to 230.6 um
+     - middle, between the level-store groups, x = 90.0 to 231.6 um
    * - ``clk``
      - north
-     - middle, x = 160.3 um, on M5
+     - middle, on the M5 track nearest it, x = 160.76 um, on M5
    * - ``rst_n``
      - north
-     - in the gap of the lane row, 2.0 um west of ``clk``, x = 158.3 um, on
-       M5
+     - in the gap of the lane row, 2.0 um west of ``clk``, on the M5 track
+       nearest that point, x = 158.75 um, on M5
 
 The book-change, credit and view pins are kept off the level store's stretch
 of the west and east edges, because its crossing nets fill M6 there. The
