@@ -10,23 +10,22 @@ and credit engine on its west side and the publisher on its east side. Its
 function is given in *Mersey-BVG specification* and its ports, records and
 registers in *Mersey-BVG interface*.
 
-Figures below come from release 1.2, the current hand-off: the routed
-database that ``make release`` built from commit ``6f80289`` on a clean
-checkout with an empty build folder (run record *Release 1.2*), the layout
+Figures below come from release 1.3, the current hand-off: the routed
+database that ``make release`` built from commit ``0b95905`` on a clean
+checkout with an empty build folder (run record *Release 1.3*), the layout
 that sign-off judged under its release bars, and the views that the same
 run built from it with ``make handoff`` and checked with ``make
 handoff_checks``.
 
-Release 1.1 (built from commit ``caa56f3``, run record *Release 1.1*) has
-the same ports, pin positions, outline, macros, supplies, bump map and
-scan chains; release 1.2 differs in its clock tree (see *Release 1.2
-changes for the chip* below), in denser ``VDD`` straps on M6 over the lane
-macro row, and in its buffering. Release 1.0 (built from commit
-``36977fd``, run record *Release 1.0*) has the same ports, outline, macros,
-supplies, bump map and scan chains; its pins lie on the same edges, some of
-them moved along their edge and ``scan_en`` on M7 where 1.1 and 1.2 have it
-on M5, and otherwise only the lanes' clock gating and the layout's
-buffering differ. Where their figures differ, 1.1's are given beside 1.2's.
+Release 1.3 has the ports, outline, macros, supplies, bump map and scan
+chains of release 1.2 (built from commit ``6f80289``, run record *Release
+1.2*). It differs in ``rst_n``'s place, now 2.0 um west of ``clk`` as the
+interface gives it, in some pins' places along their edges (*Pins*), in its
+spare cells (*Spare cells and metal-only changes*), and in its clock tree,
+hold padding and buffering (*Release 1.3 changes for the chip*). Release
+1.1 (commit ``caa56f3``) had 1.2's pin places, and release 1.0 (commit
+``36977fd``) ``scan_en`` on M7. Where their figures differ, 1.2's are given
+beside 1.3's.
 
 Views and how to build them
 ===========================
@@ -102,17 +101,17 @@ Scan          the chains traced again in the layout's     a chain one flop
 ============  ==========================================  =====================
 
 The Liberty check compares every arc within 2 ps. Setup and hold agree within
-0.04 ps at all three corners, and clock-to-output within 1.17 ps at SS, 0.90
-ps at TT and 0.66 ps at FF (1.1: 1.12, 0.67 and 0.67 ps), which is the
+0.02 ps at all three corners, and clock-to-output within 1.16 ps at SS, 0.95
+ps at TT and 0.66 ps at FF (1.2: 1.17, 0.90 and 0.66 ps), which is the
 error of interpolating the load tables.
 Note that an output pin of the abstract has a capacitance of its own (about
 4 fF, the port buffer's wire), which a timer adds to the external load, and
 the load tables start at that figure. Taken at the external load alone, the
 tables of release 1.0 read up to 13.6 ps early.
 
-Every driver of release 1.2 has parasitics. At 1.1 three drivers (at 1.0
-two) had none, because their nets reached no load and carried no wire; the
-SPEF check lists such drivers and passes them.
+In release 1.3, 801 drivers have no parasitics: the outputs of the spare
+cells, whose nets reach no load and carry no wire (1.2: none). The SPEF
+check lists such drivers and passes them.
 
 How to read the timing abstract
 -------------------------------
@@ -141,19 +140,24 @@ from the LEF abstract (``scripts/pin_table.py`` on ``mersey_bvg.lef``).
 =========  ============================================  =======  ============  ==========
 Edge       Pins                                          Count    From, to      Layers
 =========  ============================================  =======  ============  ==========
-west       ``bk_valid``, ``bk_data``, ``bk_ready``       66       193.8, 199.7  M4, M6
-west       ``cu_valid``, ``cu_data``, ``cu_ready``       130      196.3, 239.1  M4, M6
-east       ``vw_valid``, ``vw_data``, ``vw_ready``       426      193.8, 232.1  M4, M6
-north      ``rst_n``                                     1        160.72        M5
+west       ``bk_valid``, ``bk_data``, ``bk_ready``       66       193.8, 200.5  M4, M6
+west       ``cu_valid``, ``cu_data``, ``cu_ready``       130      196.0, 239.6  M4, M6
+east       ``vw_valid``, ``vw_data``, ``vw_ready``       426      193.8, 232.9  M4, M6
+north      ``rst_n``                                     1        158.75        M5
 north      ``clk``                                       1        160.76        M5
 south      ``pclk``, ``presetn``, ``apb_*``              83       90.0, 229.7   M5, M7
-south      ``scan_en``                                   1        152.08        M5
+south      ``scan_en``                                   1        148.81        M5
 south      ``scan_in``, ``scan_out``                     34       229.8, 231.6  M5, M7
 =========  ============================================  =======  ============  ==========
 
-At release 1.0 the ``cu`` group ran from 196.1 to 238.9 um, the ``vw``
-group to 233.2 um, ``rst_n`` lay at 157.84 um and ``scan_en`` at 141.97 um
-on M7; the other groups are as above.
+``rst_n`` lies on the M5 track nearest the point 2.0 um west of ``clk``, and
+``clk`` on the one nearest the middle of the north edge; ``make
+check_floorplan`` refuses a layout with either more than one track from its
+place. At release 1.2 ``rst_n`` lay at 160.72 um, on the track next to
+``clk``, the ``bk`` group ran to 199.7 um, the ``cu`` group from 196.3 to
+239.1 um, the ``vw`` group to 232.1 um and ``scan_en`` lay at 152.08 um;
+the other places are as above. A chip that routed to 1.2's ``rst_n`` must
+route to the new place.
 
 The west and east pins sit above the level store, which fills M6 along the
 rest of those edges with its crossing nets. ``apb_wdata`` runs from the APB
@@ -177,26 +181,26 @@ each corner into ``mersey_bvg.constraints.rst``, and the abstract carries the
 latency as its clock tree arcs.
 
 ======  =====  ============  ==============  ================  ================
-Corner  Clock  Sinks         Release 1.2     Release 1.1       Release 1.0
+Corner  Clock  Sinks         Release 1.3     Release 1.2       Release 1.1
                              (ps)            (ps)              (ps)
 ======  =====  ============  ==============  ================  ================
-SS      clk    16,156 flops  216.5 to 295.9  268.6 to 357.4    251.9 to 313.7
-SS      clk    40 SRAMs      223.6 to 284.7  277.9 to 321.5    260.2 to 308.5
-SS      pclk   61 flops      141.9 to 150.5  143.9 to 155.8    142.2 to 150.3
-TT      clk    16,156 flops  168.4 to 231.8  203.2 to 278.7    191.3 to 239.8
-TT      clk    40 SRAMs      172.1 to 225.0  207.7 to 241.8    196.6 to 230.8
-TT      pclk   61 flops      111.5 to 119.0  110.9 to 119.8    109.1 to 115.8
-FF      clk    16,156 flops  143.1 to 201.8  166.5 to 234.6    155.6 to 200.6
-FF      clk    40 SRAMs      144.8 to 193.5  168.3 to 197.9    159.6 to 191.7
-FF      pclk   61 flops      95.2 to 102.6   91.5 to 100.3     90.4 to 96.9
+SS      clk    16,156 flops  217.6 to 307.0  216.5 to 295.9    268.6 to 357.4
+SS      clk    40 SRAMs      217.6 to 276.9  223.6 to 284.7    277.9 to 321.5
+SS      pclk   61 flops      134.2 to 147.1  141.9 to 150.5    143.9 to 155.8
+TT      clk    16,156 flops  173.2 to 237.1  168.4 to 231.8    203.2 to 278.7
+TT      clk    40 SRAMs      173.2 to 216.9  172.1 to 225.0    207.7 to 241.8
+TT      pclk   61 flops      107.3 to 116.5  111.5 to 119.0    110.9 to 119.8
+FF      clk    16,156 flops  147.6 to 200.5  143.1 to 201.8    166.5 to 234.6
+FF      clk    40 SRAMs      150.4 to 188.1  144.8 to 193.5    168.3 to 197.9
+FF      pclk   61 flops      92.9 to 100.2   95.2 to 102.6     91.5 to 100.3
 ======  =====  ============  ==============  ================  ================
 
-The latest ``clk`` sink of 1.2 at SS is a makers register behind a lane
-group's clock gate (``g_lane[1].u_lane.g_group[5].stage_a_makers[60]``), and
-at TT and FF a level-store write register
-(``u_level_store.g_macro[6].write_maker[1]``); at 1.1 it was a group-gated
-makers register at every corner. The flops' spread at SS is 79 ps, against
-89 ps at 1.1 and 62 ps at 1.0.
+The latest ``clk`` sink of 1.3 is a makers register behind a lane group's
+clock gate at every corner (at SS
+``g_lane[7].u_lane.g_group[4].stage_a_makers[28]``, at TT and FF
+``g_lane[1].u_lane.g_group[6].stage_a_makers[34]``); at 1.2 it was such a
+register at SS and a level-store write register at TT and FF. The flops'
+spread at SS is 89 ps, against 79 ps at 1.2 and 89 ps at 1.1.
 
 Port budgets
 ============
@@ -250,18 +254,17 @@ Power
 =====
 
 Sign-off reports the block's power at TT, 0.7 V, on the workload run as
-140.2 mW for release 1.2. That figure is the sum of three parts: the SRAMs'
+140.8 mW for release 1.3. That figure is the sum of three parts: the SRAMs'
 own Liberty power (62.6 mW), the power figure that the specification's
 limits give each SRAM at full rate (16 x 1.5, 16 x 0.8 and 8 x 0.6 mW, 41.6
-mW in all), and the standard cells (35.99 mW: 15.87 mW in synthesized
-cells, 9.87 mW in the clock tree, 9.56 mW in repair buffers, 0.22 mW in
-hold buffers and 0.46 mW in port, slew-repair and remapped cells). For
-release 1.1 it was 140.4 mW, with 36.16 mW of standard cells (15.9 mW in
-synthesized cells, 9.9 mW in the clock tree and 9.6 mW in repair
-buffers). For release 1.0 it
-was 147.5 mW: the same 62.6 and 41.6 mW of the SRAMs, and 43.3 mW of
-standard cells (21.1 mW in synthesized cells, 12.2 mW in the clock tree and
-9.2 mW in repair buffers). The SRAM parts are
+mW in all), and the standard cells (36.61 mW: 15.99 mW in synthesized
+cells, 10.29 mW in the clock tree, 9.64 mW in repair buffers, 0.14 mW in
+hold buffers, 0.54 mW in port, slew-repair and remapped cells, and under
+0.01 mW in the 893 spare cells, which only leak). For release 1.2 it was
+140.2 mW, with 35.99 mW of standard cells (15.87 mW in synthesized cells,
+9.87 mW in the clock tree, 9.56 mW in repair buffers, 0.22 mW in hold
+buffers and 0.46 mW in port, slew-repair and remapped cells). The SRAM
+parts are
 estimates (typical-only views and the limits' figures); the chip's power
 budget should take the SRAM figures from the memory's own data where it
 has them.
@@ -280,11 +283,10 @@ derived in *Mersey-BVG specification*, section Static drop. Each bump feeds
 every strap of its net under its pad. The chip must place bumps over the block
 at least that densely, or the drop must be analysed again on the chip's real
 bump sites. On that array, with the workload run's activity at TT and 0.7 V,
-sign-off measured a static drop of 2.42% (16.9 mV) on ``VDD`` and 2.62%
-(18.3 mV) on ``VSS`` at release 1.2 (2.87% and 2.62% at 1.1, 2.88% and
-2.60% at 1.0), against a limit of 3% per rail and the project's aim of
-2.7%. Release 1.2 has ``VDD`` straps on M6 every 5.4 um over the lane macro
-row, twice as dense as 1.1's.
+sign-off measured a static drop of 2.42% (17.0 mV) on ``VDD`` and 2.61% (18.3 mV) on ``VSS`` at
+release 1.3 (2.42% and 2.62% at 1.2), against a limit of 3% per rail and
+the project's aim of 2.7%. ``VDD`` has straps on M6 every 5.4 um over the
+lane macro row, twice as dense as elsewhere.
 Both worst points are SRAM supply pins in the
 lane macro row along the north edge. The chip's own grid adds to this, so
 its drop down to the M9 pins must stay small.
@@ -381,65 +383,59 @@ such layout exists on this machine):
 - the chip's DRC and LVS, with the SRAM cells as full layouts, run clean
   over the block.
 
-Release 1.2 changes for the chip
+Release 1.3 changes for the chip
 ================================
 
-Release 1.2 (run records *Release 1.2 trials*, *Release 1.2, first run* and
-*Release 1.2*) keeps 1.1's ports, pins, outline, macros, bump map and scan
-chains, and changes the clock tree, the supply grid over the lane macro row
-and the hold padding. What changes for the chip:
+Release 1.3 (run record *Release 1.3*) keeps 1.2's ports, outline, macros,
+supplies, bump map and scan chains. What changes for the chip:
 
-- The tree is built of SLVT buffers with SLVT macro clock gates; each lane
-  group gate is clocked one buffer later than at 1.1, and the registers
-  that capture ``bk_*`` and ``cu_*`` hang on leaves of their own, about 20
-  ps before the mean at SS. A hold ECO after routing pads the book and
-  credit inputs against the register nearest the mean at FF, the
-  reference that sign-off takes for the port budgets there; it adds no
-  clock cell.
+- ``rst_n`` moves from 160.72 um to 158.75 um along the north edge, 2.0 um
+  west of ``clk`` on M5, as the interface gives it; some other pins move
+  along their edges by up to 3.3 um (*Pins*). The chip's routes to the block
+  must follow the new LEF.
+- The layout holds 893 spare cells in 47 groups for metal-only changes
+  (*Spare cells and metal-only changes*). They are tied, on no clock and on
+  no chain, and take 0.72% of the cell area.
+- The flow's repairs count the port budgets from the register nearest the
+  mean clock arrival at each corner on the wires that they time, as
+  sign-off does, so release 1.3 needs no hold ECO after routing: 3,397
+  hold buffers in all (1.2: 4,253, 759 of them from that ECO).
 - Clock insertion by kind of sink, as ``make check_clock`` and ``make
-  clock_tree_report`` measure it on release 1.2's build folder (extracted
-  wires, derates off, counted from the input of the ``BUFx2_ASAP7_75t_R``
-  that the functional SDC drives ``clk`` with, so 20 to 35 ps above the
-  views' table in *Clocks* at SS). Earliest to latest, mean in brackets,
-  in ps:
+  clock_tree_report`` measure it on release 1.3's layout (extracted wires,
+  derates off, counted from the input of the ``BUFx2_ASAP7_75t_R`` that the
+  functional SDC drives ``clk`` with, so 24 to 38 ps above the views'
+  table in *Clocks* at SS). Earliest to latest, mean in brackets, in ps:
 
   ======  =============  =========================  =========================
-  Corner  Sinks          Release 1.2                Release 1.1
+  Corner  Sinks          Release 1.3                Release 1.2
   ======  =============  =========================  =========================
-  SS      1,468 flops    250.8 to 315.4 (292.2)     311.2 to 359.8 (328.7)
-  SS      14,648 gated   258.6 to 318.9 (289.6)     311.8 to 377.3 (334.9)
-  SS      40 SRAMs       259.7 to 312.0 (282.2)     317.8 to 349.3 (333.2)
-  TT      1,468 flops    186.6 to 243.4 (220.8)     227.6 to 257.0 (238.8)
-  TT      14,648 gated   192.5 to 240.4 (216.6)     227.6 to 284.4 (244.3)
-  TT      40 SRAMs       192.5 to 237.8 (213.9)     230.7 to 255.3 (241.6)
-  FF      1,468 flops    152.5 to 205.4 (182.8)     180.4 to 198.8 (188.0)
-  FF      14,648 gated   156.1 to 198.4 (177.5)     180.1 to 232.4 (193.4)
-  FF      40 SRAMs       156.3 to 198.1 (177.9)     181.4 to 203.2 (190.2)
+  SS      1,468 flops    261.3 to 296.0 (280.7)     250.8 to 315.4 (292.2)
+  SS      14,648 gated   267.8 to 331.1 (290.4)     258.6 to 318.9 (289.6)
+  SS      40 SRAMs       255.9 to 307.4 (283.2)     259.7 to 312.0 (282.2)
+  TT      1,468 flops    199.4 to 223.3 (212.6)     186.6 to 243.4 (220.8)
+  TT      14,648 gated   196.6 to 245.9 (217.3)     192.5 to 240.4 (216.6)
+  TT      40 SRAMs       195.0 to 232.0 (214.2)     192.5 to 237.8 (213.9)
+  FF      1,468 flops    165.1 to 187.7 (176.4)     152.5 to 205.4 (182.8)
+  FF      14,648 gated   157.6 to 201.7 (178.1)     156.1 to 198.4 (177.5)
+  FF      40 SRAMs       163.3 to 193.3 (177.7)     156.3 to 198.1 (177.9)
   ======  =============  =========================  =========================
 
   Gated flops are those behind one of the block's clock gates; each SRAM
-  has a gate of its own. The latest sink at SS is 61 ps under the 380 ps
-  cap (1.1: 2.7 ps), so the chip's shared tree may grow by that much ahead
+  has a gate of its own. The latest sink at SS is 48.9 ps under the 380 ps
+  cap (1.2: 61.1 ps), so the chip's shared tree may grow by that much ahead
   of the block's pin before the cap binds; in the views' own figures
-  (*Clocks*) the latest ``clk`` sink at SS is 295.9 ps. The ungated flops
-  spread further at FF than at 1.1 because of the port capture leaves.
-  The block's own tree moves with its layout: the trials read its latest
-  sink from 316.2 to 365.4 ps, so a new layout needs its insertion read
-  again.
-- ``pclk``'s insertion is within 5 ps of 1.1's at every corner (*Clocks*).
-- Static drop: 2.42% on ``VDD`` and 2.62% on ``VSS`` (1.1: 2.87% and
-  2.62%), on the same bump map, with ``VDD`` M6 straps every 5.4 um over
-  the lane macro row (*Power*).
-- Power at TT on the workload run: 140.2 mW, 35.99 mW of it standard cells
-  (1.1: 140.4 and 36.16 mW); the make-up is in *Power*.
+  (*Clocks*) the latest ``clk`` sink at SS is 307.0 ps. The block's own tree
+  moves with its layout, so a new layout needs its insertion read again.
+- Static drop: 2.42% on ``VDD`` and 2.61% on ``VSS`` (1.2: 2.42% and 2.62%),
+  on the same bump map and grid (*Power*).
+- Power at TT on the workload run: 140.8 mW, 36.61 mW of it standard cells
+  (1.2: 140.2 and 35.99 mW); the make-up is in *Power*.
 
 Spare cells and metal-only changes
 ==================================
 
-Release 1.2 holds no spare cell: any change to it needs every layer again.
-From release 1.3 on (in preparation; not yet a hand-off), the layout holds
-groups of spare cells and a scripted stage for metal-only changes, as the
-specification describes (*Mersey-BVG specification*, section *Spare cells
+Release 1.3 holds groups of spare cells and has a scripted stage for
+metal-only changes, as the specification describes (*Mersey-BVG specification*, section *Spare cells
 and metal-only changes*):
 
 - 47 groups of 19 cells each, 893 cells in all, every one LVT: per group two
@@ -447,17 +443,19 @@ and metal-only changes*):
   ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``AO22x1`` (the
   multiplexer, with a spare inverter on the select), ``XOR2x1`` and
   ``XNOR2x1``, two ``INVx2``, two ``BUFx4f``, and the group's ``TIELOx1``
-  and ``TIEHIx1``. They take 0.78% of the design's cells and 0.71% of its
+  and ``TIEHIx1``. They take 0.79% of the design's cells and 0.72% of its
   cell area, and every standard-cell row site lies within 30 um of one
-  (farthest 23.3 um), as ``make check_spares`` measures on the candidate
-  layout of the run record *Release 1.3 trials*.
+  (farthest 23.3 um), as ``make check_spares`` measures on release 1.3's
+  layout. Release 1.2 and earlier hold no spare cell.
 - Inputs are tied, outputs are open, and the spare flops are on no clock and
   on no scan chain. Cells are named ``spare_gNN_KIND_i``; the tie nets
   ``spare_gNN_tie0`` and ``spare_gNN_tie1``.
 
 A metal-only change of the block is a patch of connections, written by
-hand against the released layout (``eco/NAME.tcl``; ``eco/trial_hold.tcl``
-is the worked example). ``make eco PATCH=eco/NAME.tcl`` applies it to the
+hand against the released layout (``eco/NAME.tcl``). ``eco/trial_hold.tcl``
+is a worked example, written for an earlier layout with the same spare
+plan (commit ``95363c4``) and run there only, since a patch names the nets
+of its own layout. ``make eco PATCH=eco/NAME.tcl`` applies it to the
 released routed database in ``build/eco/NAME``, stops if any cell was added,
 removed, resized or moved, routes the changed nets on M2 to M7, and writes
 the DEF, netlist and GDS; it leaves the released build untouched. The change
@@ -478,19 +476,18 @@ are then rebuilt from the change's folder.
 What is not signed off
 ======================
 
-Release 1.2 is signed off: ``make release`` from a clean checkout of commit
-``6f80289`` gave SIGNOFF PASS under the release bars with nothing pending,
+Release 1.3 is signed off: ``make release`` from a clean checkout of commit
+``0b95905`` gave SIGNOFF PASS under the release bars with nothing pending,
 the project's own checks passed, and every view above was built and passed
-its check (run record *Release 1.2*). Releases 1.0 (commit ``36977fd``)
-and 1.1 (commit ``caa56f3``, run record *Release 1.1*) were signed off the
+its check (run record *Release 1.3*). Releases 1.0 (commit ``36977fd``),
+1.1 (commit ``caa56f3``) and 1.2 (commit ``6f80289``) were signed off the
 same way. What the sign-off does not cover, or covers only as an estimate:
 
 - Timing through the SRAMs rests on their typical-only views, with a 10%
   derate, and their power on the figures of the limits.
 - Static drop is within the block's bump map only; the drop of the chip's
-  own grid down to the M9 pins comes on top of 2.42% (``VDD``) and 2.62%
-  (``VSS``). At 1.0 and 1.1 ``VDD`` was above the 2.7% aim (2.88% and
-  2.87%), though within the 3% limit.
+  own grid down to the M9 pins comes on top of 2.42% (``VDD``) and 2.61%
+  (``VSS``).
 - DRC ran on 172 sampled windows of the die's 858; LVS traced metal and vias
   to the cells' pins and extracted no device, since ASAP7 has no LVS deck.
 - Two control mutants of the lanes' clock enable survive in sign-off; the

@@ -8,8 +8,8 @@ The worst paths in the whole sign-off records (07, 09, 10, 11 and 13) come
 from slack-only sign-off runs of 2026-12-23 on their layouts, rebuilt by
 ``make final`` from commits ``b701ad9``, ``36977fd`` (for 09, 10 and 11,
 whose layout inputs are the same) and ``caa56f3``; each run read the
-recorded setup and hold slack exactly. Records 16 and 17 take theirs
-from their own release runs.
+recorded setup and hold slack exactly. Records 16, 17 and 20 take
+theirs from their own release runs.
 
 .. list-table::
    :header-rows: 1
@@ -311,3 +311,21 @@ from their own release runs.
      - 191 over the reserve (no new global route)
      - 0
      - 16,699
+   * - 20_release_1_3, layout of 1421d77 (rst_n pin only)
+     - bedcf60
+     - layout through GDS and a sign-off slack run; not kept
+     - +24.9 (sign-off; flow +5.6)
+     - 0
+     - +9.5 (sign-off)
+     - 949 over the reserve
+     - 0
+     - 16,709 with taps and spares, flow's figure
+   * - 20_release_1_3, release
+     - bedcf60
+     - release run of 0b95905, SIGNOFF PASS under the release bars (30 passed), own checks and views checked
+     - +25.4 (sign-off)
+     - 0
+     - +9.6 (sign-off)
+     - 923 over the reserve
+     - 0
+     - 16,509 (sign-off)
