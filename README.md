@@ -258,7 +258,9 @@ the clean build, so its patch fits the layout that CI built then. With
 release 1.3's layout the trial patch no longer fits, and CI runs 25 steps
 without it: a trial on a clean clone of commit `a375771` (layout inputs
 equal to release 1.3's) passed all 25 in 12 minutes 31 seconds beside a
-partial sign-off run, with a final DEF equal to the release run's.
+partial sign-off run, with a final DEF equal to the release run's, and
+one of commit `f232dbb` (release 1.3 recorded) passed all 25 in 10
+minutes 14 seconds with the machine to itself, with the same DEF.
 `make signoff` and `make release` rebuild the layout and run the whole
 sign-off; they run outside CI. The release 1.0 run took 3 hours 2 minutes
 with four jobs (`make release SIGNOFF_JOBS=4`), 2 hours 39 of them in
